@@ -1,0 +1,141 @@
+==========================
+Orpiment-GOB design review
+==========================
+
+The plan was reviewed before any design work by reviewers who had no part in it, working concrete
+cases through it and reporting only faults they could show. The table keeps the result, with the
+fix now in the design and the test or run that covers each finding. Testbench runs are given by
+their names as ``+test=NAME`` runs of the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The sorter read the banks in pass-2 windows, when the power sums of the previous pass-1
+       window are still being written. The last subcarrier's writes landed after the sort had
+       read them, and at the real input rate no pass-2 window came, so the sort never started.
+     - serious
+     - The sort starts when the group's last write has passed the write stage, and reads in any
+       cycle in which the accumulator's read stage is idle.
+     - short_groups and workload, with the indices checked against the model
+   * - R2
+     - One set of gather slots could not hold a subcarrier under backpressure. A stall of three
+       or four cycles on ``m_beam_tready`` sent ranks 12 to 15 with the next subcarrier's
+       values.
+     - serious
+     - A 1024-bit holding register takes all slots in one cycle, and pass 2 is granted only once
+       the slots have moved.
+     - stalls (random stalls of 1 to 20 cycles, every beam checked) and workload (full rate
+       with the sink always ready)
+   * - R3
+     - With a third of the groups enabled (0, 3, ..., 21), the disabled group 22 ended the
+       symbol and sent nothing, so no beat carried ``m_index_tlast``. A symbol with no enabled
+       group sent nothing at all.
+     - serious
+     - The group that ends a symbol always sends an index beat, flagged empty (bit 101) when it
+       is disabled.
+     - partial, with the last group disabled and a symbol with every group disabled
+   * - R4
+     - The configuration could change under an open request. APB could write again during the
+       wait for the next symbol start, ``presetn`` in mid-request cleared the data the core was
+       about to take, and a toggle handshake turned the reset into a false apply.
+     - serious
+     - A holding register loaded at apply and not reset by ``presetn``, a BUSY bit with apply
+       refused while busy, a four-phase handshake, the core's own copy used from the next
+       symbol start, and no side starting an exchange after a reset until it sees the other
+       side's signal low.
+     - config (apply during traffic, a second apply while busy, ``presetn`` at each step of the
+       handshake)
+   * - R5
+     - Gated registers never saw the core reset, because resets act through D and the gate
+       enables reset to 0. ``m_beam_tvalid`` stayed high through a reset with a beat stalled.
+     - serious
+     - ``gob_clock_gate`` ORs the synchronized reset into its enable.
+     - resets (core reset with the output stalled and valid high) and the four-state
+       simulation (no control output unknown after reset)
+   * - R6
+     - A ``presetn`` released just after a ``pclk`` edge left the register block in reset for
+       two more edges, while a write in the first cycle completed with ``apb_pready`` high and
+       was lost.
+     - serious
+     - ``apb_pready`` is low while the synchronized register-block reset is asserted.
+     - resets (a write and a read in the first cycle after ``presetn`` rises, and a transfer
+       during reset)
+   * - R7
+     - Slots were taken as group number modulo 8, so every symbol's group 0 used slot 0. Short
+       symbols, or a stalled pass 2, overwrote a slot that had not been sorted.
+     - serious
+     - Slots are handed out by a group counter that runs across symbols, each with a busy flag,
+       and pass 1 waits at a group start whose slot is busy.
+     - short_groups (one-subcarrier symbols with the output stalled)
+   * - R8
+     - Pass 2 read 48 subcarriers of every group, so the 36-subcarrier last group read 12
+       subcarriers of the next symbol and set ``m_beam_tlast`` late.
+     - serious
+     - The group descriptor carries the subcarrier count.
+     - short_groups (last groups of 1 and 47 subcarriers) and workload (1092-subcarrier
+       symbols)
+   * - R9
+     - Malformed input had no outcome. A ``s_iq_tuser`` inside a symbol left the open group
+       unended and the input stalled for good, and a lost ``s_iq_tlast`` ran past 32 groups and
+       wrapped the enable bits.
+     - serious
+     - ``s_iq_tuser`` inside a symbol closes the open group as the symbol's last, beats of a 33rd
+       group are dropped until ``s_iq_tlast``, an early ``s_iq_tlast`` drops its partial
+       subcarrier, and each case sets its own sticky error bit.
+     - malformed (each case, followed by a clean symbol that must come out right)
+   * - m1
+     - The sort could read a word in the cycle of its last write, which a 1R1W macro leaves
+       undefined.
+     - minor
+     - Removed by the fix of R1. The accumulator's bank access rule keeps a read and a write of
+       one word out of the same cycle.
+     - workload
+   * - m2
+     - A group of 48 subcarriers reaches at most 3,145,728 per accumulator, so the 32-bit
+       saturation cannot occur in operation.
+     - minor
+     - None. The saturation is kept because the statement of work requires it.
+     - Coverage exclusion, with that reason, for the saturation branch and any mutant there
+   * - m3
+     - After a core reset alone, software was not told that the configuration was lost.
+     - minor
+     - The sticky status bit STATUS.CORE_RESET.
+     - resets
+   * - m4
+     - With one eight-beam staging register, a sort takes about 128 cycles at full rate and not
+       67.
+     - minor
+     - None needed. The ring absorbs the longer lag, and the specification now states it.
+     - short_groups and workload
+   * - m5
+     - The gather's 32 slot multiplexers came to 9,000 to 11,000 cells.
+     - minor
+     - The two polarizations of a rank share one multiplexer, and the size estimate was raised.
+     - Cell count of the first synthesis
+   * - m6
+     - Clock-to-Q and setup of the scan flop at SS are about 105 ps, not 50.
+     - minor
+     - The logic budget per stage is about 750 ps.
+     - Setup timing at SS after placement and after routing
+   * - m7
+     - The flop counts of the sorter, power unit, accumulator and ring were low by about 1,000
+       in all.
+     - minor
+     - The size estimate and the outline were corrected.
+     - Cell count of the first synthesis and the utilization check of the floorplan
+   * - m8
+     - The ring row filled the west half of the planned outline with almost nothing to spare.
+     - minor
+     - A minimum core width of 194 um, and a narrower gap at the backs of the macro pairs.
+     - Floorplan check (macro placement, keep-outs and utilization) and the placement run
+
+The review found nothing against the pin counts, the macro data, the accumulator's six-cycle
+limit, the room for hold buffers in the pin channels, or the power-ratio and gating targets. It
+judged the 3% IR drop reachable with a fairly dense M9 pitch if the rails are on M1 alone.
