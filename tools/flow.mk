@@ -1,0 +1,13 @@
+# Tools that run the flow, and their options
+
+SYNTH := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+LAYOUT := laypnr -exit -no_splash
+PICTURE := QT_QPA_PLATFORM=offscreen openroad -exit -no_splash
+FLOW_HOOKS := tools/hooks
+
+synth_command = $(SYNTH) $(SYNTH_SCRIPT)
+layout_command = $(LAYOUT) $(1)
+picture_command = $(PICTURE) $(1)
+
+TOOL_FILES := $(SYNTH_SCRIPT) $(wildcard $(FLOW_HOOKS)/*.tcl)
