@@ -1,0 +1,100 @@
+# Orpiment-GOB synthesis and layout
+
+SHELL := bash
+.DEFAULT_GOAL := all
+
+FLOW_DIR := build/flow
+LOG_DIR := $(FLOW_DIR)/logs
+THREADS ?= 4
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LANES ?=
+
+include tools/flow.mk
+-include tools/checks.mk
+
+design_field = $(shell python3 -c 'import json; value = json.load(open("design.json"))["$(1)"]; print(" ".join(value) if isinstance(value, list) else value)')
+RTL_FILES := $(call design_field,files)
+SDC_FILES := $(wildcard constraints/*.sdc)
+FUNC_SDC := constraints/func.sdc
+SETTINGS := flow/settings.tcl
+
+export FLOW_BUILD_DIR := $(FLOW_DIR)
+export FLOW_THREADS := $(THREADS)
+export FLOW_HOOKS
+export PLATFORM_DIR
+
+# Stages
+# A stage runs again only when the content of its inputs or its command
+# changes. The hash of both is kept beside the output as OUTPUT.inputs.
+# Arguments: output, inputs, command.
+define stage
+	@mkdir -p $(FLOW_DIR)/reports $(LOG_DIR)
+	@hash=$$({ sha256sum $(2) | cut -d' ' -f1; echo "$(3)"; } | sha256sum | cut -d' ' -f1); \
+	log=$(LOG_DIR)/$(basename $(notdir $(1))).log; \
+	if [ -e $(1) ] && [ "$$(cat $(1).inputs 2>/dev/null)" = "$$hash" ]; then \
+		echo "$(1): inputs unchanged"; \
+	else \
+		rm -f $(1).inputs; \
+		echo "$(1): $(3)"; \
+		start=$$SECONDS; \
+		if $(3) > $$log 2>&1; then \
+			echo "$$hash" > $(1).inputs; \
+			echo "$(1): done in $$((SECONDS - start)) s"; \
+		else \
+			tail -n 25 $$log; \
+			echo "$(1): failed, see $$log"; \
+			exit 1; \
+		fi; \
+	fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+$(FLOW_DIR)/synth.v: FORCE
+	$(call stage,$@,$(RTL_FILES) $(SDC_FILES) $(SETTINGS) $(TOOL_FILES),FLOW_RTL="$(RTL_FILES)" FLOW_SDC=$(FUNC_SDC) FLOW_LANES=$(LANES) FLOW_NETLIST=$@ FLOW_REPORTS=$(FLOW_DIR)/reports FLOW_STAGES=$(FLOW_DIR)/synth_stages $(synth_command))
+
+$(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/synth.v FORCE
+	$(call stage,$@,$< flow/floorplan.tcl $(SDC_FILES) $(SETTINGS),FLOW_NETLIST=$< FLOW_SDC=$(FUNC_SDC) $(call layout_command,flow/floorplan.tcl))
+
+$(FLOW_DIR)/macros.odb: $(FLOW_DIR)/floorplan.odb FORCE
+	$(call stage,$@,$< flow/macros.tcl $(SETTINGS),$(call layout_command,flow/macros.tcl))
+
+$(FLOW_DIR)/pins.odb: $(FLOW_DIR)/macros.odb FORCE
+	$(call stage,$@,$< flow/pins.tcl $(SETTINGS),$(call layout_command,flow/pins.tcl))
+
+$(FLOW_DIR)/pdn.odb: $(FLOW_DIR)/pins.odb FORCE
+	$(call stage,$@,$< flow/pdn.tcl $(SETTINGS),$(call layout_command,flow/pdn.tcl))
+
+$(FLOW_DIR)/reserve.odb: $(FLOW_DIR)/pdn.odb FORCE
+	$(call stage,$@,$< flow/reserve.tcl $(SETTINGS),$(call layout_command,flow/reserve.tcl))
+
+$(FLOW_DIR)/scan.odb: $(FLOW_DIR)/reserve.odb FORCE
+	$(call stage,$@,$< flow/scan.tcl $(SETTINGS),$(call layout_command,flow/scan.tcl))
+
+$(FLOW_DIR)/placed.def: $(FLOW_DIR)/scan.odb FORCE
+	$(call stage,$@,$< flow/place.tcl flow/stitch.tcl $(SDC_FILES) $(SETTINGS) $(TOOL_FILES),FLOW_SDC=$(FUNC_SDC) $(call layout_command,flow/place.tcl))
+
+$(FLOW_DIR)/placed.png: $(FLOW_DIR)/placed.def FORCE
+	$(call stage,$@,$< flow/picture.tcl $(SETTINGS),$(call picture_command,flow/picture.tcl))
+
+# Targets
+.PHONY: all synth floorplan macros pins pdn reserve scan place picture ci-flow clean
+all: place picture
+synth: $(FLOW_DIR)/synth.v
+floorplan: $(FLOW_DIR)/scan.odb
+macros: $(FLOW_DIR)/macros.odb
+pins: $(FLOW_DIR)/pins.odb
+pdn: $(FLOW_DIR)/pdn.odb
+reserve: $(FLOW_DIR)/reserve.odb
+scan: $(FLOW_DIR)/scan.odb
+place: $(FLOW_DIR)/placed.def
+picture: $(FLOW_DIR)/placed.png
+
+# CI runs the flow through placement, which leaves the placed DEF for the
+# early sign-off and the synthesized netlist for equivalence.
+ci-flow: $(FLOW_DIR)/placed.def
+	@cat $(FLOW_DIR)/reports/place.txt
+
+clean:
+	rm -rf $(FLOW_DIR)

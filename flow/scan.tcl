@@ -1,0 +1,54 @@
+# Scan flops
+
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $thread_count
+read_db $build_dir/reserve.odb
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set scan_enable [[$block findBTerm scan_en] getNet]
+if {$scan_enable eq "NULL"} {
+    fail "scan_en has no net"
+}
+
+# Swap
+# Every DFFHQN takes its scan twin. The reset synchronizers are built of
+# DFFASRHQN, which has no twin and stays. SI is joined when the chains
+# are stitched after global placement.
+set swapped 0
+foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![dict exists $scan_twins $master_name]} continue
+    set twin [$db findMaster [dict get $scan_twins $master_name]]
+    set inst_name [$inst getName]
+    set nets [dict create]
+    foreach pin {D CLK QN} {
+        dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set scan_inst [odb::dbInst_create $block $twin $inst_name]
+    dict for {pin net} $nets {
+        if {$net ne "NULL"} {
+            [$scan_inst findITerm $pin] connect $net
+        }
+    }
+    [$scan_inst findITerm SE] connect $scan_enable
+    incr swapped
+}
+
+set plain 0
+foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {[string match DFF* $master_name] && ![string match DFFASRHQN* $master_name]} {
+        incr plain
+    }
+}
+if {$plain} {
+    fail "$plain flops have no scan twin"
+}
+puts "scan: $swapped flops swapped to their scan twins"
+
+global_connect
+check_supply_pins
+
+write_db $build_dir/scan.odb

@@ -1,0 +1,252 @@
+# Orpiment-GOB layout settings, shared by every stage
+# Names in capitals are those of the OpenROAD flow scripts.
+
+set flow_dir [file dirname [file normalize [info script]]]
+set platform_dir [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/asap7"}]
+set build_dir [expr {[info exists ::env(FLOW_BUILD_DIR)] ? $::env(FLOW_BUILD_DIR) : "build/flow"}]
+set thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
+
+# Design
+set DESIGN_NAME orpiment_gob
+set ring_master fakeram_256x128
+set bank_master fakeregfile_64x64
+set macro_masters [list $ring_master $bank_master]
+set macro_pin_layer M4
+
+# Libraries
+# Flops and clock gates come from the LVT library alone, so every register
+# is LVT. Logic may take LVT, RVT or SLVT.
+set logic_vts {L R SL}
+proc corner_libraries {corner} {
+    global platform_dir logic_vts macro_masters
+    set lib_dir $platform_dir/lib/NLDM
+    set files [list $lib_dir/asap7sc7p5t_SEQ_LVT_${corner}_nldm_220123.lib]
+    foreach vt $logic_vts {
+        foreach group {INVBUF SIMPLE AO OA} {
+            set date [expr {$group eq "INVBUF" ? "220122" : "211120"}]
+            lappend files $lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_${date}.lib.gz
+        }
+    }
+    foreach master $macro_masters {
+        lappend files $lib_dir/$master.lib
+    }
+    return $files
+}
+
+set TECH_LEF $platform_dir/lef/asap7_tech_1x_201209.lef
+set SC_LEF {}
+foreach vt $logic_vts {
+    lappend SC_LEF $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+set ADDITIONAL_LEFS {}
+foreach master $macro_masters {
+    lappend ADDITIONAL_LEFS $platform_dir/lef/$master.lef
+}
+
+# Cells kept out of synthesis and repair
+# DFFHQx4 and the falling-edge flops have no scan twin, and the scan flops
+# only come in through the swap after the floorplan.
+set DONT_USE_CELLS {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DHL* DLL*}
+set TIEHI_CELL_AND_PORT {TIEHIx1_ASAP7_75t_L H}
+set TIELO_CELL_AND_PORT {TIELOx1_ASAP7_75t_L L}
+
+# Floorplan
+set PLACE_SITE asap7sc7p5t
+set CORE_UTILIZATION 52
+set core_width_over_height 1.5
+set min_core_width 194.0
+set CORE_MARGIN 2.16
+
+# Macros
+set pin_channel_width 12.0
+set MACRO_ROWS_HALO_X 2.0
+set MACRO_ROWS_HALO_Y 2.0
+set TAP_CELL_NAME TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# Pins
+set IO_PLACER_H M4
+set IO_PLACER_V M5
+set pin_corner_avoidance 5.0
+
+# Power grid
+set power_net VDD
+set ground_net VSS
+set rail_layer M1
+set strap_width 0.8
+set strap_pitch 5.0
+set mesh_width 1.6
+set mesh_pitch 10.0
+set stack_cut_pitch 0.114
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+
+# Routing
+set MIN_ROUTING_LAYER M2
+set MAX_ROUTING_LAYER M7
+set MIN_CLK_ROUTING_LAYER M4
+set reserved_layer M7
+set reserved_track_step 3
+
+# Scan
+set scan_twins {
+    DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+    DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+    DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+}
+set scan_chain_count 16
+set scan_band_height 5.4
+set synchronizer_first_stage {*.stage1*}
+
+# Placement
+set PLACE_DENSITY 0.62
+set SETUP_SLACK_MARGIN 0
+
+# Shared steps
+proc read_views {corners} {
+    global TECH_LEF SC_LEF ADDITIONAL_LEFS
+    foreach lef [concat [list $TECH_LEF] $SC_LEF $ADDITIONAL_LEFS] {
+        read_lef $lef
+    }
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
+        foreach corner $corners {
+            foreach lib [corner_libraries [string toupper $corner]] {
+                read_liberty -corner $corner $lib
+            }
+        }
+    } else {
+        foreach lib [corner_libraries [string toupper [lindex $corners 0]]] {
+            read_liberty $lib
+        }
+    }
+}
+
+# The platform's values stop short of M8 and M9, which carry the grid.
+proc set_wire_values {} {
+    global platform_dir m8_resistance m9_resistance
+    source $platform_dir/setRC.tcl
+    set_layer_rc -layer M8 -resistance $m8_resistance
+    set_layer_rc -layer M9 -resistance $m9_resistance
+}
+
+proc macro_instances {master_name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend found $inst
+        }
+    }
+    return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+# Cell counts and areas by class. Buffers and tie cells do not count as
+# logic cells. Masters named in twins are counted at their twin's area.
+proc cell_figures {{twins {}}} {
+    set db [ord::get_db]
+    set counts [dict create synth_cells 0 logic_cells 0 flops 0 clock_gates 0 macros 0 slvt_cells 0 rvt_cells 0 lvt_cells 0]
+    set areas [dict create flops 0.0 clock_gates 0.0 buffers 0.0 logic 0.0 macros 0.0]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        set name [$master getName]
+        if {[dict exists $twins $name]} {
+            set master [$db findMaster [dict get $twins $name]]
+        }
+        set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+        if {[$master isBlock]} {
+            dict incr counts macros
+            dict set areas macros [expr {[dict get $areas macros] + $area}]
+            continue
+        }
+        if {![string match CORE* [$master getType]] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
+        dict incr counts synth_cells
+        foreach {suffix key} {_SL slvt_cells _R rvt_cells _L lvt_cells} {
+            if {[string match *$suffix $name]} {
+                dict incr counts $key
+                break
+            }
+        }
+        if {[regexp {^(DFF|SDF)} $name]} {
+            set class flops
+            dict incr counts flops
+        } elseif {[string match ICG* $name]} {
+            set class clock_gates
+            dict incr counts clock_gates
+        } elseif {[regexp {^(BUF|HB|TIE)} $name]} {
+            set class buffers
+        } else {
+            set class logic
+        }
+        if {$class ne "buffers"} {
+            dict incr counts logic_cells
+        }
+        dict set areas $class [expr {[dict get $areas $class] + $area}]
+    }
+    return [list $counts $areas]
+}
+
+proc write_figures {channel counts areas} {
+    dict for {key value} $counts {
+        puts $channel [format "%-18s %10d" $key $value]
+    }
+    dict for {key value} $areas {
+        puts $channel [format "%-18s %10.1f um2" area_$key $value]
+    }
+    foreach key {slvt rvt lvt} {
+        puts $channel [format "%-18s %10.1f %%" ${key}_share [expr {100.0 * [dict get $counts ${key}_cells] / max(1, [dict get $counts synth_cells])}]]
+    }
+}
+
+# Every query of the SDC must find something, so a name that matches
+# nothing stops the stage instead of dropping its constraint.
+proc read_constraints {sdc_file} {
+    set ::unmatched_queries {}
+    set commands {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+    foreach command $commands {
+        rename ::$command ::sdc_query_$command
+        proc ::$command {args} [string map [list QUERY $command] {
+            set found [::sdc_query_QUERY {*}$args]
+            if {[llength $found] == 0 && "-quiet" ni $args} {
+                lappend ::unmatched_queries "QUERY $args"
+            }
+            return $found
+        }]
+    }
+    read_sdc $sdc_file
+    foreach command $commands {
+        rename ::$command {}
+        rename ::sdc_query_$command ::$command
+    }
+    if {[llength $::unmatched_queries]} {
+        fail "[file tail $sdc_file] names objects that do not exist: [join $::unmatched_queries {; }]"
+    }
+}
+
+proc check_constrained {} {
+    if {![check_setup -unconstrained_endpoints -verbose]} {
+        fail "some endpoints are not constrained"
+    }
+}
+
+proc check_supply_pins {} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                fail "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not connected"
+            }
+        }
+    }
+}
+
+# A hook folder may add a tool's own steps at named points of a stage.
+proc run_hook {name} {
+    if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/$name.tcl]} {
+        uplevel #0 [list source $::env(FLOW_HOOKS)/$name.tcl]
+    }
+}
+
+proc fail {message} {
+    puts stderr "FLOW-FAIL: $message"
+    exit 1
+}
