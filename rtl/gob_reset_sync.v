@@ -22,6 +22,17 @@ module gob_reset_sync (
   end
 
   // Test mode hands the reset pin straight to the logic
-  assign reset = test_mode ? ~reset_n : stage2;
+  wire reset_pin = ~reset_n;
+  wire functional = ~test_mode;
+
+  // The bypass is a kit cell so that synthesis cannot fold it into a form in which the reset pin
+  // still reaches the logic with test_mode low.
+  AO22x1_ASAP7_75t_L u_bypass (
+    .A1 (test_mode),
+    .A2 (reset_pin),
+    .B1 (functional),
+    .B2 (stage2),
+    .Y  (reset)
+  );
 
 endmodule
