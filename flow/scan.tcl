@@ -13,14 +13,22 @@ if {$scan_enable eq "NULL"} {
 
 # Swap
 # Every DFFHQN takes its scan twin. The reset synchronizers are built of
-# DFFASRHQN, which has no twin and stays. SI is joined when the chains
-# are stitched after global placement.
+# DFFASRHQN, which has no twin and stays. The flops of the data
+# synchronizers stay plain too, so that a first stage feeds its second
+# stage and nothing else. SI is joined when the chains are stitched after
+# global placement.
+set synchronizer_flops {*.u_sync.stage*}
 set swapped 0
+set kept 0
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
     if {![dict exists $scan_twins $master_name]} continue
-    set twin [$db findMaster [dict get $scan_twins $master_name]]
     set inst_name [$inst getName]
+    if {[string match $synchronizer_flops $inst_name]} {
+        incr kept
+        continue
+    }
+    set twin [$db findMaster [dict get $scan_twins $master_name]]
     set nets [dict create]
     foreach pin {D CLK QN} {
         dict set nets $pin [[$inst findITerm $pin] getNet]
@@ -39,14 +47,15 @@ foreach inst [$block getInsts] {
 set plain 0
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
-    if {[string match DFF* $master_name] && ![string match DFFASRHQN* $master_name]} {
+    if {[string match DFF* $master_name] && ![string match DFFASRHQN* $master_name]
+        && ![string match $synchronizer_flops [$inst getName]]} {
         incr plain
     }
 }
 if {$plain} {
     fail "$plain flops have no scan twin"
 }
-puts "scan: $swapped flops swapped to their scan twins"
+puts "scan: $swapped flops swapped to their scan twins, $kept synchronizer flops kept plain"
 
 global_connect
 check_supply_pins
