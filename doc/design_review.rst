@@ -4,8 +4,10 @@ Orpiment-GOB design review
 
 The plan was reviewed before any design work by reviewers who had no part in it, working concrete
 cases through it and reporting only faults they could show. The table keeps the result, with the
-fix now in the design and the test or run that covers each finding. Testbench runs are given by
-their names as ``+test=NAME`` runs of the top-level testbench.
+fix now in the design and the test or run that covers each finding. Rows R10 to R13 and m9 are
+faults found in the design after that review, by the testbenches, synthesis and the sign-off
+checks. Testbench runs are given by their names as ``+test=NAME`` runs of the top-level
+testbench, and flow runs by the titles of their run records.
 
 .. list-table::
    :header-rows: 1
@@ -23,14 +25,15 @@ their names as ``+test=NAME`` runs of the top-level testbench.
      - serious
      - The sort starts when the group's last write has passed the write stage, and reads in any
        cycle in which the accumulator's read stage is idle.
-     - short_groups and workload, with the indices checked against the model
+     - short and workload, with the indices checked against the model
    * - R2
      - One set of gather slots could not hold a subcarrier under backpressure. A stall of three
        or four cycles on ``m_beam_tready`` sent ranks 12 to 15 with the next subcarrier's
        values.
      - serious
-     - A 1024-bit holding register takes all slots in one cycle, and pass 2 is granted only once
-       the slots have moved.
+     - A 1024-bit holding register takes all slots in one cycle. Pass 2 is granted only when no
+       subcarrier waits in the slots, or one waits and the holding register is empty, so the
+       slots always move before the next window's beams reach them.
      - stalls (random stalls of 1 to 20 cycles, every beam checked) and workload (full rate
        with the sink always ready)
    * - R3
@@ -73,13 +76,13 @@ their names as ``+test=NAME`` runs of the top-level testbench.
      - serious
      - Slots are handed out by a group counter that runs across symbols, each with a busy flag,
        and pass 1 waits at a group start whose slot is busy.
-     - short_groups (one-subcarrier symbols with the output stalled)
+     - short (one-subcarrier symbols with the output stalled)
    * - R8
      - Pass 2 read 48 subcarriers of every group, so the 36-subcarrier last group read 12
        subcarriers of the next symbol and set ``m_beam_tlast`` late.
      - serious
      - The group descriptor carries the subcarrier count.
-     - short_groups (last groups of 1 and 47 subcarriers) and workload (1092-subcarrier
+     - short (last groups of 1 and 47 subcarriers) and workload (1092-subcarrier
        symbols)
    * - R9
      - Malformed input had no outcome. A ``s_iq_tuser`` inside a symbol left the open group
@@ -113,7 +116,7 @@ their names as ``+test=NAME`` runs of the top-level testbench.
        67.
      - minor
      - None needed. The ring absorbs the longer lag, and the specification now states it.
-     - short_groups and workload
+     - short and workload
    * - m5
      - The gather's 32 slot multiplexers came to 9,000 to 11,000 cells.
      - minor
@@ -133,9 +136,57 @@ their names as ``+test=NAME`` runs of the top-level testbench.
    * - m8
      - The ring row filled the west half of the planned outline with almost nothing to spare.
      - minor
-     - A minimum core width of 194 um, and a narrower gap at the backs of the macro pairs.
-     - Floorplan check (macro placement, keep-outs and utilization) and the placement run
+     - A minimum core width of 194 um, 12 um pin channels, and the backs of the macro pairs
+       abutting.
+     - Floorplan check (macro placement, keep-outs and utilization), run record First
+       placement at the real clock
+   * - R10
+     - A short core reset just before the APB side took a status request. The APB side
+       acknowledged the old request after the reset, and the core took that late acknowledge
+       for its new request, which carried CORE_RESET, so CORE_RESET was lost.
+     - serious
+     - The core starts a status exchange only after the synchronized acknowledge has been low
+       for 64 core cycles. This assumes ``pclk`` at 50 MHz or faster, which the document
+       Orpiment-GOB interface now requires.
+     - Register unit testbench (a core reset at each step of the apply handshake, and ten
+       short core resets just before the APB side takes a status request) and resets
+   * - R11
+     - With one buffer A the workload measured 65.92 subcarriers/us, below the goal of 66.0. A
+       sort is slower at full rate than at start-up, so the lag of pass 2 set at the first group
+       was a few cycles short. Pass 2 waited about 5 cycles at every group start, and each group
+       lost 6 cycles.
+     - serious
+     - Once pass 2 has had to wait for a selection, it waits 48 cycles more after the selection
+       arrives. The lag settles at about 59 subcarriers, and no transform cycle is lost.
+     - workload (66.42 subcarriers/us), run record Sustained workload rate with one buffer A
+   * - R12
+     - A group closed by ``s_iq_tuser`` inside a symbol or by an early ``s_iq_tlast`` had sent
+       its last complete subcarrier through pass 1 without the last flag, so nothing marked the
+       group's end at the accumulator and its sort could not start correctly. The malformed run
+       showed a sort missing one subcarrier's power (two ranks swapped after a ``s_iq_tlast`` on
+       beat 4).
+     - serious
+     - A flush window. Buffer A is zeroed and one more pass-1 window runs with the last flag and
+       the group's slot. Zero input adds nothing to the sums.
+     - malformed (early ``s_iq_tlast``, and ``s_iq_tuser`` inside a subcarrier and at a group
+       boundary)
+   * - R13
+     - Synthesis folded the reset synchronizer's ``test_mode`` bypass into a complex gate whose
+       consensus term let ``rst_n`` reach 880 points, and ``presetn`` 43, past the synchronizer
+       in functional mode.
+     - serious
+     - The bypass is an instantiated AND-OR kit cell (AO22x1_ASAP7_75t_L), which synthesis
+       keeps as written.
+     - Sign-off crossing check, run record Reset synchronizer bypass and the crossing check
+   * - m9
+     - LANES = 8 halves the rate to 33.2 M subcarriers/s, below the throughput goal of 66.0
+       subcarriers per microsecond, while the plan chooses LANES by cell count alone.
+     - minor
+     - LANES stays 16. The specification chooses it by the throughput goal as well as by cell
+       count.
+     - Synthesis at both settings, run record First full-size synthesis and the choice of LANES,
+       and workload
 
-The review found nothing against the pin counts, the macro data, the accumulator's six-cycle
+The plan's review found nothing against the pin counts, the macro data, the accumulator's six-cycle
 limit, the room for hold buffers in the pin channels, or the power-ratio and gating targets. It
 judged the 3% IR drop reachable with a fairly dense M9 pitch if the rails are on M1 alone.

@@ -195,7 +195,8 @@ Port timing
      - 4 fF
 
 Every input is driven by BUFx2_ASAP7_75t_L. ``clk`` has a period of 941 ps in functional mode,
-and both clocks run at 10 ns in shift mode.
+``pclk`` one of 10 ns, and both clocks run at 10 ns in shift mode. ``pclk`` must never run slower
+than 50 MHz, or STATUS.CORE_RESET can be lost when a short core reset meets a status update.
 
 
 Input stream
@@ -221,15 +222,21 @@ rows of polarization 1. Lane *c* (0 to 3) of a beat is array column *c*.
 subcarrier.
 
 The enable bit and output shift of a group are those of the core's configuration at the start of
-its symbol (see Configuration). A disabled group is accepted at the normal rate and dropped, and
-produces nothing on either output stream unless it ends its symbol.
+its symbol (see Configuration). A disabled group is accepted and dropped, and produces nothing
+on either output stream unless it ends its symbol.
 
 With every group enabled, the source always valid and both sinks always ready, the block accepts
 one subcarrier every 16 cycles in steady state at LANES = 16. The testbench's workload run must
-measure at least 66.0 subcarriers per microsecond in functional mode. ``s_iq_tready`` also
-falls while the ring is full, while pass 1 waits for a free accumulator slot, while too many
-finished groups wait for the output streams, and while a ``s_iq_tuser`` beat inside a symbol
-waits for the open group to close.
+measure at least 66.0 subcarriers per microsecond in functional mode.
+
+``s_iq_tready`` comes from a register and never depends on ``s_iq_tvalid`` in the same cycle. It
+is 0 in the cycle after every accepted beat that is the eighth beat of a subcarrier or carries
+``s_iq_tuser`` or ``s_iq_tlast``. A subcarrier therefore takes at least nine cycles, and a
+disabled group is taken at that rate when nothing else holds the input. ``s_iq_tready`` is also
+0 while the block cannot yet take the next subcarrier, for example while a stalled beam sink lets
+the ring fill, while pass 1 waits for a free accumulator slot, or while too many finished groups
+wait for the output streams. After a ``s_iq_tuser`` beat inside a symbol it stays 0 until the
+open group has been closed.
 
 
 Index stream
@@ -252,7 +259,8 @@ where a symbol ends on a group that sends no beams (see Empty index beats).
    * - [127:102]
      - 0
 
-``m_index_tlast`` is 1 on the beat of the group that ends its symbol.
+``m_index_tlast`` is 1 on the beat of the group that ends its symbol. The stream carries at most
+one beat every two cycles.
 
 A beam index is n = 8 kx + ky, where kx and ky are the horizontal and vertical spatial
 frequencies of the 8x8 beam grid. The ranking and its tie rule are specified in the document
@@ -277,16 +285,18 @@ each. Beat *b* carries polarization *b*\ [2] and ranks 4 *b*\ [1:0] to 4 *b*\ [1
      - Q of the beam in lane *c*, signed 16 bits, after the output shift
 
 ``m_beam_tlast`` is 1 on beat 7 of the group's last subcarrier. A group of *k* subcarriers
-therefore sends 8 *k* beats.
+therefore sends 8 *k* beats. The stream carries at most two beats in three cycles, so
+``m_beam_tvalid`` has gaps even when the sink is always ready.
 
 Order of the two streams
 ------------------------
 
-Groups leave in input order on both streams. ``m_beam_tvalid`` is never asserted for the first
-beat of a group before that group's index beat has been accepted (``m_index_tvalid`` and
-``m_index_tready`` both 1). Apart from this the streams are independent, so the index beats of
-later groups may be sent while the beams of an earlier group are still going out, and a sink that
-holds ``m_index_tready`` low will in time hold up the beam stream and then the input stream.
+Groups leave in input order on both streams. ``m_beam_tvalid`` is asserted for the first beat of
+a group at the earliest four cycles after the cycle in which that group's index beat was accepted
+(``m_index_tvalid`` and ``m_index_tready`` both 1). Apart from this the streams are independent,
+so the index beats of later groups may be sent while the beams of an earlier group are still
+going out, and a sink that holds ``m_index_tready`` low will in time hold up the beam stream and
+then the input stream.
 
 
 Configuration
@@ -354,13 +364,10 @@ configurations.
 Status events
 -------------
 
-The core collects its error events, and a flag that it has been reset, in a pending set. When the
-status handshake is idle it moves the pending set into a send register and raises its request.
-The ``pclk`` side ORs the send register into STATUS bits 8 to 12 and acknowledges, and the
-handshake then closes as for an apply. The core starts a new exchange only after the
-acknowledge has been low for 64 core cycles, so that a late answer to an exchange cut short by a
-core reset is never taken for a new one. An event therefore reaches STATUS within about 160 ns.
-After a core reset the pending set holds CORE_RESET.
+The core collects its error events, and a flag that it has been reset, and sends them to the
+``pclk`` side by a second four-phase handshake, which ORs them into STATUS bits 8 to 12. With
+``pclk`` at 100 MHz an event reaches STATUS within about 160 ns. CORE_RESET is set once after every
+core reset, power-up included, and is never lost to a status update that the reset cut short.
 
 
 Resets
@@ -368,8 +375,9 @@ Resets
 
 ``rst_n`` resets the core and ``presetn`` the register block. Each goes through its own
 synchronizer, with asynchronous assertion and release two edges of its own clock after the pin
-rises. The clock must run while its reset is released. No port accepts a transfer while the logic
-behind it is in reset.
+rises. The clock must run while its reset is released, and at power-up ``presetn`` must be held
+low for at least two ``pclk`` periods. No port accepts a transfer while the logic behind it is in
+reset.
 
 .. list-table::
    :header-rows: 1
@@ -386,8 +394,9 @@ behind it is in reset.
        enabled, shift 0). A symbol cut by the reset is not resumed. Its remaining beats come
        outside a symbol and are dropped as NO_TUSER. STATUS.CORE_RESET is set once the status
        handshake completes after the reset, and software must apply the configuration again.
-       Error events not yet delivered to STATUS when the reset asserts may be lost. The
-       register block and APB carry on.
+       Error events not yet delivered to STATUS when the reset asserts may be lost. An apply
+       that is open then is covered under Shared resources. The register block and APB carry
+       on.
    * - Register block alone
      - GROUP_ENABLE, OUTPUT_SHIFT and STATUS return to their reset values and the apply request
        is cleared. The holding register is not reset. ``apb_pready`` is 0 while the synchronized
@@ -401,10 +410,9 @@ behind it is in reset.
        handshake has run.
 
 After either reset, neither side of a handshake starts an exchange until it sees the other side's
-signal low. A side that answers an exchange does so as usual after its reset, so an apply request
-that is still open when the core reset is released is taken by the core as a new request.
+signal low.
 
-In the first cycle after the core reset is released, ``s_iq_tready`` may be 1 and a beat with
+In the first cycle after the core reset is released, ``s_iq_tready`` is 1 and a beat with
 ``s_iq_tuser`` = 1 is accepted as the start of a symbol. In the first ``pclk`` cycle after the
 register-block reset is released, ``apb_pready`` is 1 and a transfer completes against the reset
 values.
@@ -413,9 +421,11 @@ values.
 Shared resources
 ================
 
-The table gives the outcome wherever two requests meet on one address or resource. Only the
-APB cases and the symbol start are visible at the ports. The others are internal, and are given
-because they bound what the ports can see.
+The table gives the outcome wherever two requests meet on one address or resource that can be
+seen at the ports or in the registers. Conflicts inside the core (the ring macros, the
+accumulator banks and slots, the transform windows) show at the ports only through
+``s_iq_tready``, and they are given in the document Orpiment-GOB specification, section Shared
+resources inside the core.
 
 .. list-table::
    :header-rows: 1
@@ -423,19 +433,6 @@ because they bound what the ports can see.
 
    * - Requests
      - Outcome
-   * - Ring macro read (for pass 2) and write (of input data) in one cycle
-     - The macros are single-port, so the two never share a cycle. The write goes first, and the
-       read is issued in the next cycle without a write. The input stream is not held off for
-       it, and the steady-state rate is kept.
-   * - Accumulator read and write of one word in one cycle
-     - Does not occur. A word is read again at the earliest with the next subcarrier's window of
-       pass 1, 8 cycles later, and its write lands 3 cycles after its read. The sorter reads a
-       slot only after the group's last write has passed the write stage.
-   * - Sorter read and accumulator read in one cycle
-     - The accumulator's read goes first. The sorter reads only in cycles when the accumulator's
-       read stage is idle, which changes only how long a sort takes.
-   * - Pass 1 at the start of a group whose slot the sorter has not finished reading
-     - Pass 1 waits until the slot is freed, and ``s_iq_tready`` falls once buffer A is full.
    * - APPLY while STATUS.BUSY is 1
      - Refused with ``apb_pslverr``. The holding register, the request and the core are
        unchanged.
@@ -448,6 +445,9 @@ because they bound what the ports can see.
    * - Symbol starting while an apply is in flight
      - The order is free. The symbol uses either the old or the new configuration, the same for
        all of its groups, and the next symbol uses the new one.
+   * - Core reset while an apply is open
+     - The order is free. The apply takes effect after the reset, or it is lost and the core's
+       copy stays at nothing enabled. BUSY clears in both cases, and STATUS.CORE_RESET is set.
    * - Write 1 to a STATUS event bit in the cycle the same event arrives
      - The event is set. A set from the status handshake takes precedence over the clear, so no
        event is lost.
@@ -467,7 +467,7 @@ follows is processed normally.
      - Outcome
      - STATUS bit
    * - A beat outside a symbol (after a reset or after ``s_iq_tlast``) without ``s_iq_tuser``
-     - The beat is dropped.
+     - The beat is dropped, also when it carries ``s_iq_tlast``.
      - 12 NO_TUSER
    * - ``s_iq_tuser`` inside a symbol
      - A partial subcarrier in progress is dropped. The open group is closed as the symbol's last

@@ -41,16 +41,17 @@ Units and data flow
      - Job
    * - IQ input
      - ``gob_iq_input``
-     - Input stream slave with a skid register. Collects a subcarrier into buffer A (1024 bits)
-       for pass 1 and hands each beat to the ring.
+     - Input stream slave with a beat register. Tracks symbols and groups, takes each symbol's
+       configuration, collects a subcarrier into buffer A (1024 bits) for pass 1 and hands
+       each beat to the ring.
    * - Ring
      - ``gob_ring``, ``gob_ring_ram``
      - Four single-port 256x128 macros, 128 subcarriers deep. Reads a group back into buffer B
        for pass 2.
    * - Scheduler
      - ``gob_scheduler``
-     - Tracks symbols and groups, grants transform windows to the two passes, hands out
-       accumulator slots and carries a descriptor for each group.
+     - Grants transform windows to the two passes, hands out accumulator slots and keeps a
+       descriptor for each group that ends.
    * - Row stage
      - ``gob_row_stage``
      - 4-point DFT along each of the four array rows, for LANES/8 kx values per cycle.
@@ -91,32 +92,28 @@ selection is known, would need four times the memory.
 The transform is shared between the passes in windows. At LANES = 16, one window carries one
 subcarrier of one pass in 8 cycles. Cycle *i* of a window handles polarization *i* mod 2 and the
 pair of kx values *g* and *g* + 4, where *g* = *i* / 2 (rounded down). Each window carries a tag
-with the pass, the polarization, the kx pair, and for pass 1 the accumulator slot and the first and
-last subcarrier flags of the group. Every datapath stage passes the tag along with its data.
+(see Scheduler), and every datapath stage passes the tag along with its data.
 
-The scheduler gives a window to pass 1 when buffer A holds a subcarrier, and to pass 2 when
-buffer B holds one, the group's selection is known and the gather's slots are free. When both
-are ready the passes alternate.
 Buffer A fills from the input stream while buffer B's subcarrier is in the transform, and the
-reverse, so at full rate the two passes take exactly 16 cycles per subcarrier with no bubble at
-the hand-offs. Pass 1 also waits at the start of a group whose accumulator slot is still busy.
+reverse, so at full rate the passes take turns and together take exactly 16 cycles per
+subcarrier with no bubble at the hand-offs.
 
 LANES may be 8 or 16, which gives one or two kx values per cycle. At 8 lanes a window is 16
 cycles and the rate halves to 33.2 M subcarriers/s. That still covers the 30.6 M needed, but
-not the throughput goal of the specification, so 16 lanes is the design and 8 is kept only as an
-area fallback.
+not the throughput goal of the statement of work, so the design is built with 16 lanes (see
+Size).
 
-Each group carries a descriptor from pass 1 to pass 2: the group number, its enable, its output
-shift, its slot, its subcarrier count and whether it ends its symbol. The enable and the shift
-are read from the core's copy of the configuration at the start of the symbol, so a configuration
-change never splits a symbol, let alone a group. A disabled group is accepted and dropped. It is
-not written to the ring and nothing after the IQ input runs for it.
+Every enabled group, and every group that ends a symbol, leaves a descriptor for pass 2 and the
+index stream. The enable and the output shift of every group are taken from the core's copy of
+the configuration at the start of the symbol, so a configuration change never splits a symbol,
+let alone a group. A disabled group is accepted and dropped. It is not written to the ring and
+nothing after the IQ input runs for it.
 
 
-Pipeline and cycle budget
-=========================
+Pipeline and latencies
+======================
 
-Every unit boundary is a register. The cycles of each step are listed below.
+Every unit boundary is a register. The register steps of each unit are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -132,20 +129,59 @@ Every unit boundary is a register. The cycles of each step are listed below.
      - 2
    * - Power unit (squares and I\ :sup:`2` + Q\ :sup:`2`, then the polarization sum)
      - 2
-   * - Accumulator read-add-write
+   * - Accumulator (read issue, read data register, saturating add, write)
      - 4
-   * - Sorter, per group
-     - 67 to about 128
-   * - Gather load, holding register, output register
-     - 3
+   * - Gather (slot, holding register, staging register, output shift and output register)
+     - 4
 
 The column stage keeps two copies of its output register, one placed beside the power unit and
 one beside the gather, because that fan-out of LANES beams crosses the die. Both copies are the
 stage's own output register, so they add no cycle.
 
-From a window cycle of pass 1 to the accumulator's write of its powers is 11 cycles. The index beat
-of a group can leave shortly after the sort, and its first beam beat follows as soon as pass 2 has
-been through the transform and the gather.
+The latencies below are those of the RTL at LANES = 16, with nothing waiting and both sinks
+ready. Cycle *t* is the cycle of the first event, and "end of" means that the register is loaded
+at the clock edge that ends that cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 35 20
+
+   * - From
+     - To
+     - Latency
+   * - Beat accepted at the port in cycle *t*
+     - Beat in buffer A
+     - end of *t* + 1
+   * - Eighth beat of a subcarrier accepted in cycle *t*
+     - Earliest pass-1 window of that subcarrier
+     - starts at *t* + 3
+   * - Window cycle
+     - Row-stage output valid
+     - 3
+   * - Window cycle
+     - Column-stage outputs valid
+     - 5
+   * - Polarization-1 window cycle
+     - Power beat at the accumulator
+     - 7
+   * - Power beat at the accumulator
+     - Bank write of the kx = *g* half, of the kx = *g* + 4 half
+     - 3, 4
+   * - Last power beat of a group
+     - Group-done pulse to the sorter
+     - 5
+   * - Sort read granted
+     - Sort read data
+     - 2
+   * - Sort result taken by the gather
+     - ``m_index_tvalid``
+     - 1
+   * - Ring read decided in cycle *d*
+     - Its half of buffer B
+     - end of *d* + 3
+   * - Pass-2 window cycle 0
+     - First ``m_beam_tvalid`` of its subcarrier
+     - 16
 
 
 Numerics
@@ -309,6 +345,151 @@ power 900, with ties going to the lower index: ranks 0 to 7 are beams 16 to 23 (
 ranks 8 to 15 are beams 32 to 39 (kx = 4).
 
 
+IQ input
+========
+
+Every accepted beat goes into the beat register, and in the next cycle it is written from there
+into its place in buffer A and into the ring. ``s_iq_tready`` is a register that predicts whether
+a beat taken in the next cycle will find its place free, so an accepted beat never waits (the
+one exception is a ``s_iq_tuser`` beat inside a symbol, below). The register is 1 in the first
+cycle after the core reset, and it is 0 in the cycle after one in which any of the following
+holds:
+
+- the beat accepted in that cycle is the eighth of a subcarrier, or carries ``s_iq_tuser`` or
+  ``s_iq_tlast``, because what such a beat leads to (a full buffer A, a held beat or a flush) is
+  known only once it has been parsed
+- buffer A holds a complete subcarrier, or its pass-1 window is in cycles 0 to 3 (0 to 11 at
+  LANES = 8)
+- the ring holds more than 124 subcarriers
+- either reader of the descriptor queue is more than five entries behind (see Scheduler)
+- a malformed close is in progress, that is, a held ``s_iq_tuser`` beat or a flush window not
+  yet loaded
+
+A new beat taken in window cycle 5 reaches buffer A at the end of cycle 6. If it is beat 0, it
+overwrites polarization 0 at the edge at which the row stage takes polarization 0 for the last
+time, which is safe. Beats of polarization 1 come at least four cycles later.
+
+The input logic also tracks the open symbol: the beat position, the subcarrier count of the open
+group and the group number. At each symbol start it takes the 32 group enables and the output
+shift from the core's copy of the configuration, and it shifts the next group's enable in as each
+group starts. A group closes when its 48th subcarrier completes, at ``s_iq_tlast``, or by
+malformed input, and each close writes a descriptor, except the close of a disabled group that
+does not end its symbol. A group is empty when it is disabled, lies past the 32nd group, or holds
+no complete subcarrier.
+
+The ring subcarrier number is a running count, modulo 128, of the complete subcarriers of enabled
+groups. A partial subcarrier is written to the ring too, but the count does not advance, so the
+next subcarrier overwrites it. A disabled group is written neither to buffer A nor to the ring,
+and it is taken at up to 8 beats in 9 cycles.
+
+Malformed input
+---------------
+
+The outcome of every malformed case is given in the document Orpiment-GOB interface, section
+Malformed input. A few points of the implementation are worth knowing.
+
+A ``s_iq_tuser`` beat inside a symbol waits in the beat register while the open group is closed,
+and ``s_iq_tready`` stays 0 meanwhile. Once the close is written and buffer A is free for a new
+beat 0 (after the flush window, if there is one), the held beat is parsed again as beat 0 of a
+new symbol. A ``s_iq_tuser`` beat therefore always counts as a symbol start and picks up a
+pending configuration.
+
+A group closed by ``s_iq_tuser`` inside a symbol or by an early ``s_iq_tlast`` has already sent
+its last complete subcarrier through pass 1, without the last flag, because the close was not
+known then. For such a group, when it is not empty, the input logic zeroes buffer A (an AND on its
+shared input) and asks for one more pass-1 window, the flush window, with the first flag 0, the
+last flag 1 and the group's slot. Zero samples give zero power, so the sums are unchanged, and
+the last flag carries the group's end to the accumulator, which then starts the sort.
+
+The error events go to the status collection as one-cycle pulses. NO_TUSER and GROUP_OVERFLOW
+pulse once for every dropped beat, and TUSER_IN_SYMBOL and EARLY_TLAST once for each case. In the
+overflow state the beat positions are still counted, so an early ``s_iq_tlast`` is recognized
+there as well.
+
+
+Scheduler
+=========
+
+Windows
+-------
+
+A window is 8 cycles at LANES = 16 and 16 cycles at LANES = 8. The next window is decided in the
+last cycle of a window or in any idle cycle.
+
+- Pass 1 is ready when buffer A holds a subcarrier. If that subcarrier is the first of a group,
+  its slot must also be free.
+- Pass 2 is ready when buffer B holds a subcarrier and the gather can take the result, and
+  either the group is already in pass 2 or the selection of the next group has arrived and the
+  catch-up wait has run out.
+- The gather can take the result when no subcarrier is waiting in its slots, or when exactly one
+  is waiting and the holding register is empty. That one then moves at the same edge at which
+  the new window's first beams reach the slots.
+
+When both passes are ready they take turns, and otherwise the ready one goes. The flags that tell
+the IQ input and the ring when they may refill a buffer are registered one cycle ahead from the
+window state, so the refill of a buffer can start while its window is still reading the other
+polarization.
+
+Every window carries a 16-bit tag.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Bits
+     - Pass 1
+     - Pass 2
+   * - [0]
+     - Polarization
+     - Polarization
+   * - [3:1]
+     - kx pair *g* (at LANES = 8, kx)
+     - kx pair *g* (at LANES = 8, kx)
+   * - [4]
+     - 0
+     - 1
+   * - [7:5]
+     - Accumulator slot
+     - [5] first subcarrier of the group, [6] last subcarrier of the group, [7] output shift
+       bit 0
+   * - [8]
+     - First subcarrier of the group
+     - Output shift bit 1
+   * - [9]
+     - Last subcarrier of the group
+     - 0
+   * - [15:10]
+     - 0
+     - 0
+
+Descriptors and slots
+---------------------
+
+Every group close writes an entry into an eight-entry descriptor queue: the group number,
+whether the group is empty, whether it ends its symbol, its subcarrier count and its output
+shift. The queue has two readers with pointers of their own. The index stream takes every entry,
+and pass 2 takes the entries that are not empty and steps over the rest. The slot is not part of
+the entry, because sorts finish in slot order, which is group order, and pass 1 carries the slot
+in its tag. The input is held off when either reader is more than five entries behind.
+
+A counter modulo 8 hands out the slots. An enabled group takes the next slot when its first
+complete subcarrier lands in buffer A, so empty and disabled groups take no slot, and the counter
+runs on across symbols. The slot's busy flag is set when that subcarrier's pass-1 window is
+granted and cleared by the sorter when it has read the slot, and that first window waits while
+the slot is busy.
+
+Pass-2 catch-up wait
+--------------------
+
+Pass 2 of a group cannot start before the group's selection is known. The lag between the passes
+is set when the stream starts, because pass 2 waits for the first selection. That first sort runs
+while pass 1 runs alone, and it is faster than the sorts that follow at full rate, so the lag is a
+few cycles short and pass 2 would then wait at every group start. To avoid that, pass 2 waits 48
+cycles more after a selection arrives whenever it has had to wait for it. The lag grows by those
+three subcarriers (see Ring), and at full rate each later selection arrives about 59 cycles
+before pass 2 needs it.
+
+
 Accumulator
 ===========
 
@@ -346,39 +527,36 @@ meets a write of the same word.
 The banks give their read data late in the cycle (see Timing budget, Macros), so the read data
 go straight into a register beside the banks and the add has a cycle of its own.
 
-Slots are handed out in turn by a group counter that keeps running across symbols, so that group
-0 of every symbol does not land in the same slot. Each slot has a busy flag, set when its group
-starts in pass 1 and cleared when the sorter has finished reading it.
+When the write of a group's last word has passed the write stage, the accumulator sends the
+sorter a group-done pulse with the slot.
 
 
 Sorter
 ======
 
-The sort of a group starts once the group's last write has passed the accumulator's write stage.
-The accumulator then sends a group-done pulse with the slot, and the sorter queues the slot, so
-slots are sorted in the order their groups ended. The sorter reads the slot's eight words, one
-per kx, through the accumulator's read ports. Each read returns 256 bits, eight beams, into a
-staging register, and the sorter inserts one beam per cycle into a 16-entry list kept in key
-order. The insert compares the new key with all sixteen entries in the same cycle and shifts the
-lower entries down by one. The list starts each sort filled with power 0 and index 63, the
-smallest key there is, and these entries are always pushed out because a slot has 63 larger keys.
+The sorter queues the slots of the group-done pulses, so slots are sorted in the order their
+groups ended. It reads the slot's eight words, one per kx, through the accumulator's read ports.
+Each read returns 256 bits, eight beams, into a staging register, and the sorter inserts one
+beam per cycle into a 16-entry list kept in key order. The insert compares the new key with all
+sixteen entries in the same cycle and shifts the lower entries down by one. The list starts each
+sort filled with power 0 and index 63, the smallest key there is, and these entries are always
+pushed out because a slot has 63 larger keys.
 
 The accumulator's own reads always come first. The sorter is granted a read only in a cycle in
-which the accumulator issues no read, whatever the scheduler is doing. Read data arrive two
-cycles after the grant, so the sorter asks for the next read when three beams are left in the
-staging register, and with no wait the list takes one beam every cycle. This decides the sort
-time:
+which the accumulator issues no read, whatever the scheduler is doing. The sorter asks for the
+next read when three beams are left in the staging register, so with no wait the list takes one
+beam every cycle. This decides the sort time, counted from the group-done pulse to the result:
 
-- When pass 1 is idle, the first read takes three cycles and the 64 inserts follow without a
-  gap, so the last beam goes in 67 cycles after the sort starts.
-- At full rate, the banks are busy for 8 cycles in every 16. A read asked for in a busy cycle
-  waits for the next idle block, so the sorter gets about one read in every 16 cycles and a sort
-  takes about 128 cycles.
+- When pass 1 is idle, the 64 inserts run without a gap, and the result is ready after 70
+  cycles.
+- At full rate the banks are busy for 8 cycles in every 16, and a read asked for in a busy cycle
+  waits for the next idle block. A sort then takes 108 cycles on average and 121 at most.
 
 Either way the sort is short against a group, which takes 48 x 16 = 768 cycles at full rate. The
 sorter frees the slot for pass 1 in the cycle after its last read is granted. The 16 indices,
 strongest first, wait in the sorter's result register until the gather takes them together
-with the group's index beat. Meanwhile the sorter can sort the next group into its list.
+with the group's index beat. Meanwhile the sorter can read and insert the next group, but it
+finishes that sort only once the result register is free.
 
 
 Pass 2 and the gather
@@ -391,18 +569,26 @@ The gather has 16 slots per polarization, one per rank. In each pass-2 cycle, a 
 among the LANES beams present loads it through a LANES:1 multiplexer. The two slots of a rank
 share one multiplexer, because only one polarization is present in any cycle. When the last slot
 of a subcarrier has loaded, all 32 slots move in one cycle into a 1024-bit holding register, and
-the 8 beats of the subcarrier are sent from there. The slots are then free for the next
-subcarrier while the packer is still taking the last one, and pass 2 is granted a window only
-once the slots have moved.
+the slots are then free for the next subcarrier while the packer is still taking the last one.
+The scheduler's window rule (see Scheduler) makes sure that a subcarrier never waits in the
+slots when the next one starts to load.
+
+A beat goes from the holding register into a staging register, and from there through the
+output shift into the output register. A beat is staged only when the staging register is
+certain to be free, which gives at most two beats in three cycles, more than the one beat in two
+that the stream needs. The holding side thus runs on registered state alone, and
+``m_beam_tready`` drives only the advance of the output register.
 
 The gather holds two selection registers. The first takes a group's selection from the sorter
-when the group's index beat is formed, and the second holds the selection that the slots are
-loading from. A selection moves to the second register when the previous group's last window has
-passed, so the selection of one group is ready while the previous group is still in pass 2.
+when the group's index beat is formed, which waits until that register is free and the previous
+index beat has been sent. The second holds the selection that the slots are loading from. A
+selection moves to the second register when the previous group's last window has passed the
+gather, so the selection of one group is ready while the previous group is still in pass 2.
 
-The index beat of a group goes out before the group's first beam beat. When the group that ends a
-symbol is disabled, an empty index beat is still sent for it, so that every symbol ends on the
-index stream even when no group is enabled.
+The index beat of a group goes out before the group's first beam beat. The gather counts index
+beats that have been accepted, and it stages the first beat of a group only when that count is
+above zero. An empty index beat needs no selection and is sent as soon as it reaches the head of
+the descriptor queue.
 
 
 Ring
@@ -410,19 +596,59 @@ Ring
 
 The ring holds 4 x 256 words of 128 bits, which is 128 subcarriers of 1024 bits. A subcarrier
 occupies two words in each macro. Beat *b* of ring subcarrier *s* goes to macro *b*\ [1:0] at
-address 2\ *s* + *b*\ [2], so writing a subcarrier takes two cycles of each macro. Pass 2 reads a
-subcarrier back in two reads of all four macros, polarization 0 and then polarization 1. The
-macros are single-port, so a read and a write never share a cycle. The write always goes first,
-because an accepted beat never waits, and a read is issued only in a cycle with no write. At
-full rate half the cycles carry no write, so the reads always find room.
+address 2\ *s* + *b*\ [2], in the cycle after the beat register, so writing a subcarrier takes
+two cycles of each macro. Pass 2 reads a subcarrier back in two reads of all four macros, at
+address 2\ *s* and then 2\ *s* + 1, which are polarization 0 and polarization 1. The read data
+are registered beside the macros and then loaded into their half of buffer B.
 
-At full rate pass 2 of a group starts when pass 1 is about 9 subcarriers into the next group (the
-pipeline to the accumulator plus a sort of about 128 cycles, at 16 cycles per subcarrier). From
-then on the ring holds the rest of the group in pass 2 and the part of the next group already
-written, about 58 subcarriers in all. That leaves about 70 subcarriers of headroom for a stalled
-beam stream before the input stream is held off. A ring of 64 subcarriers would fit the steady
-state but not a stall, and four 256x128 macros give exactly 128. At the real input rate the peak
-is a little lower, about 52, because fewer subcarriers arrive during the sort.
+The macros are single-port, so a read and a write never share a cycle. The write always goes
+first, because an accepted beat never waits. A read is decided only in a cycle in which the beat
+register is empty, since a beat there goes to its macro in the next cycle. At full rate the beat
+register is empty in 8 cycles of every 16, so the reads always find room.
+
+At full rate, with the lag set by the catch-up wait, pass 2 of a group starts when pass 1 is
+about 11 subcarriers into the next group. From then on the ring holds the rest of the group in
+pass 2 and the part of the next group already written, 59 to 60 subcarriers in the workload run
+(run record Sustained workload rate with one buffer A). That leaves
+about 64 subcarriers of headroom for a stalled beam stream before the input stream is held off.
+A ring of 64 subcarriers would fit the steady state but not a stall, and four 256x128 macros
+give exactly 128. At the real input rate the occupancy is a little lower, because fewer
+subcarriers arrive while a group is sorted.
+
+
+Shared resources inside the core
+================================
+
+None of these cases is visible at the ports except through ``s_iq_tready``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests
+     - Outcome
+   * - Ring macro read (for pass 2) and write (of input data) in one cycle
+     - Never occurs. The write goes first, and a read is decided only in a cycle with the beat
+       register empty. The input stream is not held off for a read.
+   * - Buffer B refill while its pass-2 window still reads it
+     - A ring read is decided no earlier than window cycle 3 (11 at LANES = 8). Polarization 0
+       then lands at the end of cycle 6 (14), the edge at which its last read still takes the
+       old data, and polarization 1 lands after its last read.
+   * - Accumulator read and write of one word in one cycle
+     - Does not occur. A word is read again at the earliest with the next subcarrier's window of
+       pass 1, 8 cycles later, and its write lands 3 cycles after its read. The sorter reads a
+       slot only after the group's last write has passed the write stage.
+   * - Sorter read and accumulator read in one cycle
+     - The accumulator's read goes first. The sorter reads only in cycles when the accumulator's
+       read stage is idle, which changes only how long a sort takes.
+   * - Pass 1 at the start of a group whose slot the sorter has not finished reading
+     - Pass 1 waits until the slot is freed, and ``s_iq_tready`` falls once buffer A is full.
+   * - Pass 1 and pass 2 ready for the same window
+     - They take turns.
+   * - Gather slots loading a new subcarrier while the previous one moves to the holding
+       register
+     - Both happen at the same edge. The holding register takes the previous subcarrier, and
+       the slots take the new beams.
 
 
 Clocks, resets and modes
@@ -448,13 +674,31 @@ reset takes it synchronously through D, and only the reset synchronizers' own fl
 asynchronously. A gated register still needs a clock edge to see its reset, so ``gob_clock_gate``
 ORs the synchronized reset into its enable. Every gated group is clocked while reset is held.
 
+With ``test_mode`` at 1 the synchronizer's output follows the inverted reset pin, and with
+``test_mode`` at 0 its second stage. This selection is an instantiated AND-OR kit cell
+(AO22x1_ASAP7_75t_L). Written as a plain multiplexer, it was folded by synthesis into a complex
+gate whose consensus term let the reset pin reach the logic directly with ``test_mode`` low, which
+the crossing check rejects.
+
 Configuration crosses into the core by a four-phase request and acknowledge handshake. The apply
 copies the registers into a holding register in the ``pclk`` domain that APB cannot change while
 the request is open, and the core copies it a few cycles after it sees the request. The core
-uses its copy from the next symbol start. Status crosses back the same way. Every crossing goes
-through ``gob_sync`` and carries only the request and acknowledge bits. The data are stable
-while the request is open. What each reset does on its own, and the full register behaviour,
-are given in the document Orpiment-GOB interface.
+uses its copy from the next symbol start. The holding register has no reset, and the request that
+guards it is cleared by ``presetn``. Every crossing goes through ``gob_sync`` and carries only
+the request and acknowledge bits. The data are stable while the request is open. What each reset
+does on its own, and the full register behaviour, are given in the document Orpiment-GOB
+interface.
+
+Status crosses back the same way. The core collects the error pulses in a pending set, which
+holds CORE_RESET after every core reset, power-up included. When the exchange is idle the pending
+set moves into the send register and the request rises, and the ``pclk`` side ORs the send
+register into STATUS and acknowledges. Events inside a core reset are dropped, and one in the
+first cycle after it is kept. A core reset can cut an exchange short after the ``pclk`` side has
+seen the request, and that side then still acknowledges it up to about three ``pclk`` periods
+later. For that reason the core starts an exchange only after the synchronized acknowledge has
+been low for 64 core cycles. That is 60 ns, three periods of the slowest ``pclk`` allowed
+(see the document Orpiment-GOB interface, section Port timing), so a late acknowledge is over
+before a new request rises and is never taken for it.
 
 There are two modes. In functional mode ``scan_en`` and ``test_mode`` are 0. In shift mode both
 are 1, both clocks run at 100 MHz, and ``test_mode`` bypasses the reset synchronizers so that the
@@ -474,12 +718,22 @@ There is no AND-gate isolation on the data paths either, because it would land o
 already full. A register that is not clocked holds its value, and that stops the toggling
 downstream. For example, pass-2 cycles never open the power unit's gates.
 
+There are two exceptions to the rule on enables. The beat register's gate takes ``s_iq_tvalid``
+straight from the port, ANDed with the registered ``s_iq_tready``, so that an idle stream stops
+the register's clock. The enable still has about half the cycle after the input delay. In the
+``pclk`` domain the gates of GROUP_ENABLE and of the holding register take their enables from the
+APB decode, which has most of the 10 ns period to settle.
+
 Every flop is a scan flop except those of the reset synchronizers and the data synchronizers.
-There are 16 chains, and each clock domain shifts its own chains, so no chain crosses from
-``clk`` to ``pclk``. The register block's flops, fewer than a hundred, take one chain, and the
-core's flops are balanced over the other fifteen, about 800 each at the size estimate. The chains
-are stitched by location after the first global placement, so the RTL leaves ``scan_in`` unread
-and ties ``scan_out`` to 0.
+The reset synchronizers use a flop with asynchronous set and reset (DFFASRHQN), which has no
+scan twin. The
+eight flops of the two data synchronizers stay plain flops, so that each first stage feeds its
+second stage and nothing else. There are 16 chains, and each clock domain shifts its own chains,
+so no chain crosses from ``clk`` to ``pclk``. Each domain gets chains in proportion to its flops,
+and at least one. At the first placement (see Floorplan) the register block's flops took one
+chain of 79 and the core's flops the other fifteen, about 727 each. That run still had the
+synchronizer flops in the chains. The chains are stitched by location after the first global
+placement, so the RTL leaves ``scan_in`` unread and ties ``scan_out`` to 0.
 
 
 Timing budget
@@ -515,7 +769,8 @@ OCV costs about 25 ps on a port path. What is left inside the block is then, for
      - Consequence
    * - West input (380 ps)
      - about 470 ps
-     - Every IQ input goes straight into the skid register, with at most a gate or two in front.
+     - Every IQ input goes straight into the beat register, with at most a gate or two in
+       front. ``s_iq_tvalid`` also feeds the beat register's clock-gate enable.
    * - West output (380 ps)
      - about 440 ps
      - ``s_iq_tready`` comes from a register, with only the reset gating after it.
@@ -531,7 +786,8 @@ OCV costs about 25 ps on a port path. What is left inside the block is then, for
      - No concern.
    * - APB, input to output (4 ns each way)
      - about 1.9 ns
-     - Enough for the address decode and read multiplexer of four registers.
+     - Enough for the address decode and read multiplexer of four registers, which the RTL
+       decodes in the access cycle.
 
 The west and east budgets apply in both directions, so ``s_iq_tready`` has the west output budget
 and ``m_beam_tready`` and ``m_index_tready`` the east input budget.
@@ -549,14 +805,15 @@ of the same typical-only origin.
 Vt
 --
 
-Flops, clock buffers and most logic are LVT. SLVT is used only where a path needs it, at most 25%
-of cells by the statement of work, and we aim for under 20%. RVT is used where the slack allows.
+Flops, clock gates, clock buffers and most logic are LVT. SLVT is used only where a path needs
+it, at most 25% of cells by the statement of work, and we aim for under 20%. RVT is used where
+the slack allows.
 
 
 Size
 ====
 
-The estimate below is for LANES = 16. At 8 lanes the estimate is about 38,000 cells.
+The plan's estimate below is for LANES = 16. At 8 lanes the estimate was about 38,000 cells.
 
 .. list-table::
    :header-rows: 1
@@ -595,9 +852,65 @@ The estimate below is for LANES = 16. At 8 lanes the estimate is about 38,000 ce
      - 57,000
      - 12,050
 
-The cell counts per unit from the first synthesis, and the value of LANES chosen from them, are
-entered in this section when that synthesis has run. LANES is set to the value whose cell count
-comes nearest the 52,000 of the statement of work, subject to the throughput goal.
+First synthesis
+---------------
+
+The figures below come from the first full-size synthesis, the flow's run of the RTL at commit
+211c35f (run record First full-size synthesis and the choice of LANES). They are synthesis-stage
+figures from the flow's own estimate, not sign-off results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item, LANES = 16
+     - First synthesis
+   * - Logic cells
+     - 47,706
+   * - Cells in all, with buffers (128) and tie cells (2)
+     - 47,836
+   * - Flops, of which reset-synchronizer flops
+     - 11,014, of which 4
+   * - Clock gates
+     - 87
+   * - Vt shares of all cells (SLVT, RVT, LVT)
+     - 17.7%, 43.8%, 38.5%
+
+Each unit of the same RTL was also synthesized alone. The counts below are from those runs, so
+they do not add up exactly to the whole design, which synthesis optimizes as one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Unit
+     - Cells
+   * - IQ input
+     - 2,727
+   * - Ring
+     - 3,513
+   * - Scheduler
+     - 559
+   * - Row stage
+     - 10,077
+   * - Column stage
+     - 10,353
+   * - Power unit
+     - 4,810
+   * - Accumulator with its banks
+     - 2,650
+   * - Sorter
+     - 3,243
+   * - Gather
+     - 9,523
+   * - APB registers
+     - 252
+   * - Configuration crossing
+     - 175
+
+At LANES = 8 the same synthesis gives 36,980 cells. LANES stays 16. Its count is the nearer to
+the 52,000 of the statement of work, and 16 lanes is the only setting that meets the throughput
+goal.
 
 
 Floorplan
@@ -607,59 +920,78 @@ Outline
 -------
 
 The outline is a rectangle of about 1.5:1, long side east-west, sized for 52% starting
-utilization. Utilization counts the standard cells after synthesis, with scan flops, plus the
-macros, over the core area. At the estimate this is about 4,400 um\ :sup:`2` of scan flops,
-4,500 um\ :sup:`2` of other cells and 6,550 um\ :sup:`2` of macros (four ring macros of 16.72 by
-84 um and four accumulator banks of 8.36 by 28 um), so
+utilization. Utilization counts the standard cells after synthesis, with every flop at the area
+of its scan twin, plus the macros, over the core area. At the plan's estimate this is about
+4,400 um\ :sup:`2` of scan flops, 4,500 um\ :sup:`2` of other cells and 6,550 um\ :sup:`2` of
+macros (four ring macros of 16.72 by 84 um and four accumulator banks of 8.36 by 28 um), so
 
     core area = (4,400 + 4,500 + 6,550) / 0.52 = about 29,700 um\ :sup:`2`,
 
-about 211 by 141 um at 1.5:1. The ring row must fit in the west half. Four ring macros are 66.9 um
-wide, and the two pin channels and the spacing at the backs of the pairs and at the core edge
-bring the row to about 97 um, so the core must be at least 194 um wide.
+about 211 by 141 um at 1.5:1. The floorplan stage does the same sum from the synthesized netlist,
+makes the core 1.5 times as wide as it is high but never narrower than 194 um, and rounds the
+width to whole sites and the height to an even number of rows.
 
-The die and core outline are fixed at RTL freeze from the first synthesis and are entered in this
-section then.
+At the first placement, in the same run of commit 211c35f (run record First placement at the
+real clock), the core is 204.444 by 136.620 um (1.50:1) and the die, with a margin of 2.16 um,
+208.764 by 140.940 um. The starting utilization is 51.9%. Like the cell counts, these are
+synthesis-stage figures. The outline is recomputed from each synthesis until RTL freeze, where
+it is fixed.
 
 Placement
 ---------
 
 Data flows from west to east.
 
-- The four ring macros stand flush with the north edge in the west half, as two mirrored pairs.
-  The macros have their pins on one long edge, and each pair faces its pins into a shared channel
-  that holds the ring's write and read registers. The backs of the two pairs face each other
-  across a narrower gap, since no pins face it.
+- The four ring macros stand flush with the north edge in the west half, as two mirrored pairs
+  starting at the west core edge. The macros have their pins on one long edge, and each pair
+  faces its pins into a shared 12 um channel that holds the ring's write and read registers.
+  The backs of the two pairs abut, since no pins face them. The row is 4 x 16.72 + 2 x 12 =
+  90.9 um wide, so even a core of the plan's minimum width, 194 um, leaves it 6 um to spare.
 - The IQ input and buffer A sit in the south-west beside the input pins, and buffer B just below
   the ring macros.
 - The row stage and the column stage run eastward along the south half.
 - The power unit and the gather sit east of the column stage.
-- The four accumulator banks stand as two mirrored pairs flush with the north edge in the east
-  half, above the power unit, with the sorter beside them.
+- The four accumulator banks stand as two mirrored pairs flush with the north edge, centred in
+  the east half, above the power unit, with the sorter beside them. Their pin channels are 12 um
+  as well.
 - The output registers sit along the east edge.
 - The register block and the scan ports sit on the south edge.
 
-Pin channels are at least 10 um wide, because every macro input needs room for hold buffers at
-the fast corner.
+Rows keep 2 um from the macro edges. Pin channels are at least 10 um wide, because every macro
+input needs room for hold buffers at the fast corner.
 
 Pins
 ----
 
-The IQ input stream is on the west edge, where the FFT abuts. The beam and index streams are on
-the east edge, where the fronthaul packer sits across a channel. APB, the clocks, the resets,
-the mode pins and the scan ports are on the south edge.
+The IQ input stream is on the west edge, where the FFT abuts, below the ring macros. The beam and
+index streams are on the east edge, where the fronthaul packer sits across a channel. APB, the
+clocks, the resets, the mode pins and the scan ports are on the south edge.
 
-Routing layers and power grid
------------------------------
+Routing layers
+--------------
 
 Signals use M1 to M7. Every third M7 track is left free over the whole block for the top level's
 fronthaul buses, so M7 gives signals two thirds of its tracks. The column stage's beam buses,
 which fan out to the squarers and the gather, and the 1024-bit ring reads, which cross to the row
 stage, are the routes most affected, and they are the reason for the placement above.
 
-Power uses M8 and M9 as a mesh whose M9 straps are the block's supply pins, with via stacks down
-to the M1 rails. The macros' supply pins are on M4 and are joined to the straps above them by via
-stacks. Lower straps are added only where the drop calculation needs them.
+Power grid
+----------
+
+The grid has four levels of metal. The cell rows have M1 rails, which run east-west. Every rail
+is joined by via stacks to minimum-width M7 straps that run north-south across all the rails,
+with one strap of each net every 4.992 um. Above them each net has an M8 strap 1.6 um wide every
+10 um and an M9 strap 0.8 um wide at the M7 pitch, and the M9 straps are the block's supply pins.
+We need the M7 level because M8 runs parallel to the M1 rails. A stack straight from M1 to M8
+would reach only the rails that happen to lie under an M8 strap of their own net.
+
+The M7 straps are placed on tracks that are not reserved for the top level. Their pitch is a
+whole number of six-track groups (the 5 um of the settings rounded to 4.992 um), so the straps
+of both nets, half a pitch apart, fall in the same phase against the reserved tracks. The
+reserved tracks are then blocked for the router along their length, except for the short
+pieces under supply via stacks. The macros' supply pins are M4 stripes, and they are stacked onto
+the same M7 straps, which lie close enough that every macro has at least one strap of each net
+above it.
 
 The static IR drop must stay within 3% on each rail, with 3 mW per ring macro and 2 mW per
 accumulator bank (20 mW of macros in all) and the standard-cell power from the testbench
@@ -675,6 +1007,8 @@ The reference model is bit-exact with the numerics above, and the self-checking 
 testbench checks every beam, index, ordering rule and reset case against it. Its runs are
 selected with ``+test=NAME``: workload (all groups enabled at full rate, which measures the
 throughput in subcarriers per microsecond and gives the activity for power), idle, partial (a
-third of the groups enabled), stalls, resets, config, malformed and short_groups. The idle and
-partial runs, against the workload run, give the two power ratios and the share of gated flops.
-The document Orpiment-GOB design review lists which run covers each finding of the plan's review.
+third of the groups enabled), stalls, resets, config, malformed and short. The idle and partial
+runs, against the workload run, give the two power ratios and the share of gated flops. Unit
+testbenches check the transform against the direct sums, the accumulator and sorter against a
+model of the sums and the top 16, the register block with both crossings and both resets, and
+the wrappers. The document Orpiment-GOB design review lists which run covers each finding.
