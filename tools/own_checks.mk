@@ -1,0 +1,153 @@
+# Scan shift and four-state simulations, run with poppy
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PLACED_DEF ?= build/flow/placed.def
+SIM_CHECK_DIR ?= build/checks
+SIM_THREADS ?= 4
+
+SIM := poppy sim --threads $(SIM_THREADS) --timescale 1ns/1ps
+NETLIST_SIM := $(SIM) -nospecify
+
+design_entry = $(shell python3 -c 'import json; value = json.load(open("design.json"))["$(1)"]; print(" ".join(value) if isinstance(value, list) else value)')
+SIM_RTL := $(call design_entry,files)
+SIM_MACRO_MODELS := $(foreach macro,$(call design_entry,macros),sim/$(macro).v)
+
+# Cell models
+# The kit cells are modelled from the typical Liberty. Clock gates get no
+# model there, so every ICG size takes a copy of the project's own ICGx1
+# model under its name.
+SIM_MODEL_DIR := $(SIM_CHECK_DIR)/models
+SIM_LIBERTY := $(sort $(foreach vt,L R SL,$(foreach group,SEQ INVBUF SIMPLE AO OA,\
+	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_TT_nldm_*.lib*))))
+SIM_CELL_MODELS := $(SIM_MODEL_DIR)/cells.v $(SIM_MODEL_DIR)/clock_gates.v
+
+$(SIM_MODEL_DIR)/cells.v: $(SIM_LIBERTY)
+	@mkdir -p $(@D)
+	@echo "cell models into $@"
+	@gatesyn models $(addprefix --lib ,$(SIM_LIBERTY)) -o $@ > $(@D)/cells.log 2>&1 || { cat $(@D)/cells.log; exit 1; }
+
+SIM_SEQUENTIAL_LIBERTY := $(foreach lib,$(SIM_LIBERTY),$(if $(findstring _SEQ_,$(lib)),$(lib)))
+
+$(SIM_MODEL_DIR)/clock_gates.v: sim/ICGx1_ASAP7_75t_L.v $(SIM_SEQUENTIAL_LIBERTY)
+	@mkdir -p $(@D)
+	@echo "clock gate models into $@"
+	@cells=$$(zcat -f $(SIM_SEQUENTIAL_LIBERTY) | sed -n 's/^ *cell *( *\(ICG[A-Za-z0-9_]*\) *).*/\1/p' | sort -u); \
+	test -n "$$cells" || { echo "no clock gate cells in the Liberty"; exit 1; }; \
+	for cell in $$cells; do sed "s/\bICGx1_ASAP7_75t_L\b/$$cell/" $<; done > $@
+
+# Netlists
+# Physical cells have no model and no function, so they are left out.
+# Netlists are never prerequisites here, because the Makefile would then
+# run the flow stages behind them.
+PHYSICAL_CELLS := '^ (FILLER|TAPCELL|DECAP)[A-Za-z0-9_]* [^ ]+ \(\);$$'
+SIM_PLACED_NETLIST := $(SIM_CHECK_DIR)/placed.v
+
+define placed_netlist
+	@test -f $(PLACED_DEF) || { echo "FAIL: $(PLACED_DEF) is missing, run the flow first"; exit 1; }
+	@mkdir -p $(SIM_CHECK_DIR)
+	@PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(call design_entry,macros)" PLACED_DEF=$(PLACED_DEF) NETLIST=$(SIM_PLACED_NETLIST) \
+		laypnr -exit -no_splash -log $(SIM_CHECK_DIR)/placed_netlist.log tests/scan/def_to_verilog.tcl > /dev/null \
+		|| { echo "FAIL: no netlist from $(PLACED_DEF), see $(SIM_CHECK_DIR)/placed_netlist.log"; exit 1; }
+endef
+
+# Scan shift
+# The stitched netlist is the placed one unless SCAN_NETLIST names
+# another, for example build/flow/final.v.
+SCAN_NETLIST ?= $(SIM_PLACED_NETLIST)
+SCAN_DIR := $(SIM_CHECK_DIR)/scan_shift
+SCAN_CASE_DIR := $(SIM_CHECK_DIR)/scan_shift_case
+SCAN_CASE_CHAIN := 3
+
+# Arguments: netlist, folder. Each step adds its exit status to the
+# folder's status file, and the simulation also fails without its pass line.
+define scan_shift
+	@rm -rf $(2) && mkdir -p $(2)
+	@test -f $(1) || { echo "FAIL: $(1) is missing"; exit 1; }
+	@grep -vE $(PHYSICAL_CELLS) $(1) > $(2)/netlist.v
+	@tclsh tests/scan/trace_chains.tcl $(2)/netlist.v $(2)/chains.vh $(2)/chains.txt > $(2)/trace.log 2>&1; \
+		echo $$? > $(2)/status; \
+		grep '^FAIL' $(2)/trace.log || true
+	@$(NETLIST_SIM) -I $(2) $(SIM_CELL_MODELS) $(SIM_MACRO_MODELS) $(2)/netlist.v tests/scan/scan_shift_tb.sv \
+		--top scan_shift_tb > $(2)/simulation.log 2>&1; \
+		echo $$? >> $(2)/status
+	@sed -n '/^chain  clock/,$$p' $(2)/simulation.log
+	@grep -q '^SCAN SHIFT PASS' $(2)/simulation.log || echo 1 >> $(2)/status
+endef
+
+.PHONY: check-scan-shift
+check-scan-shift: $(SIM_CELL_MODELS)
+	$(if $(filter $(SIM_PLACED_NETLIST),$(SCAN_NETLIST)),$(placed_netlist))
+	$(call scan_shift,$(SCAN_NETLIST),$(SCAN_DIR))
+	@if grep -qv '^0$$' $(SCAN_DIR)/status; then \
+		echo "FAIL check-scan-shift on $(SCAN_NETLIST), see $(SCAN_DIR)"; exit 1; \
+	fi
+	@echo "PASS check-scan-shift on $(SCAN_NETLIST)"
+
+# The same check must fail once one chain is cut in the middle.
+.PHONY: check-scan-shift-case
+check-scan-shift-case: $(SIM_CELL_MODELS)
+	$(if $(filter $(SIM_PLACED_NETLIST),$(SCAN_NETLIST)),$(placed_netlist))
+	@test -f $(SCAN_NETLIST) || { echo "FAIL: $(SCAN_NETLIST) is missing"; exit 1; }
+	@rm -rf $(SCAN_CASE_DIR) && mkdir -p $(SCAN_CASE_DIR)/intact
+	@grep -vE $(PHYSICAL_CELLS) $(SCAN_NETLIST) > $(SCAN_CASE_DIR)/intact/netlist.v
+	@tclsh tests/scan/trace_chains.tcl $(SCAN_CASE_DIR)/intact/netlist.v $(SCAN_CASE_DIR)/intact/chains.vh \
+		$(SCAN_CASE_DIR)/intact/chains.txt > $(SCAN_CASE_DIR)/intact/trace.log 2>&1 \
+		|| { cat $(SCAN_CASE_DIR)/intact/trace.log; echo "FAIL check-scan-shift-case: $(SCAN_NETLIST) does not trace"; exit 1; }
+	@tclsh tests/cases/break_scan_chain.tcl $(SCAN_CASE_DIR)/intact/netlist.v $(SCAN_CASE_DIR)/intact/chains.txt \
+		$(SCAN_CASE_CHAIN) $(SCAN_CASE_DIR)/broken.v
+	$(call scan_shift,$(SCAN_CASE_DIR)/broken.v,$(SCAN_CASE_DIR)/run)
+	@if ! grep -qv '^0$$' $(SCAN_CASE_DIR)/run/status; then \
+		echo "FAIL check-scan-shift-case: the check passed a netlist with chain $(SCAN_CASE_CHAIN) cut"; exit 1; \
+	fi
+	@grep -qE '^ +$(SCAN_CASE_CHAIN) +[a-z]+ +[0-9]+ +(yes|no) +[0-9]+ +[1-9][0-9]*$$' $(SCAN_CASE_DIR)/run/simulation.log \
+		|| { echo "FAIL check-scan-shift-case: no shift mismatch on chain $(SCAN_CASE_CHAIN)"; exit 1; }
+	@echo "PASS check-scan-shift-case: the check fails on the cut chain $(SCAN_CASE_CHAIN), as it must"
+
+# Four-state run after reset
+# The RTL by default. XPROP_NETLIST names a netlist to run instead, for
+# example build/flow/synth.v or build/flow/final.v.
+XPROP_NETLIST ?=
+XPROP_DIR := $(SIM_CHECK_DIR)/xprop
+XPROP_CASE_DIR := $(SIM_CHECK_DIR)/xprop_case
+XPROP_CASE_PATCH := tests/cases/index_valid_without_reset.patch
+
+# Arguments: simulator command with its sources, log. True only when the
+# simulator exits 0 and the bench prints its pass line.
+xprop = { $(1) tests/xprop/xprop_tb.sv --top xprop_tb > $(2) 2>&1; status=$$?; grep -E '^[0-9.]+ ns: |unknown in|^cycles |^XPROP ' $(2); test $$status -eq 0 && grep -q '^XPROP PASS' $(2); }
+
+ifeq ($(XPROP_NETLIST),)
+XPROP_SOURCES := sim/ICGx1_ASAP7_75t_L.v sim/AO22x1_ASAP7_75t_L.v $(SIM_MACRO_MODELS) $(SIM_RTL)
+XPROP_COMMAND := $(SIM) $(XPROP_SOURCES)
+XPROP_NAME := RTL
+else
+XPROP_SOURCES := $(SIM_CELL_MODELS) $(SIM_MACRO_MODELS)
+XPROP_COMMAND := $(NETLIST_SIM) $(SIM_CELL_MODELS) $(SIM_MACRO_MODELS) $(XPROP_DIR)/netlist.v
+XPROP_NAME := $(XPROP_NETLIST)
+endif
+
+.PHONY: check-xprop
+check-xprop: $(XPROP_SOURCES)
+	@rm -rf $(XPROP_DIR) && mkdir -p $(XPROP_DIR)
+	@$(if $(XPROP_NETLIST),test -f $(XPROP_NETLIST) || { echo "FAIL: $(XPROP_NETLIST) is missing"; exit 1; })
+	@$(if $(XPROP_NETLIST),grep -vE $(PHYSICAL_CELLS) $(XPROP_NETLIST) > $(XPROP_DIR)/netlist.v)
+	@if $(call xprop,$(XPROP_COMMAND),$(XPROP_DIR)/simulation.log); then \
+		echo "PASS check-xprop on $(XPROP_NAME)"; \
+	else \
+		echo "FAIL check-xprop on $(XPROP_NAME), see $(XPROP_DIR)/simulation.log"; exit 1; \
+	fi
+
+# The same check must fail on the RTL with the reset of the index stream's
+# valid register taken out.
+.PHONY: check-xprop-case
+check-xprop-case:
+	@rm -rf $(XPROP_CASE_DIR) && mkdir -p $(XPROP_CASE_DIR)/rtl
+	@cp rtl/gob_gather.v $(XPROP_CASE_DIR)/rtl/gob_gather.v
+	@patch -s $(XPROP_CASE_DIR)/rtl/gob_gather.v $(XPROP_CASE_PATCH) \
+		|| { echo "FAIL check-xprop-case: $(XPROP_CASE_PATCH) does not apply to rtl/gob_gather.v"; exit 1; }
+	@if $(call xprop,$(SIM) sim/ICGx1_ASAP7_75t_L.v sim/AO22x1_ASAP7_75t_L.v $(SIM_MACRO_MODELS) \
+			$(patsubst rtl/gob_gather.v,$(XPROP_CASE_DIR)/rtl/gob_gather.v,$(SIM_RTL)),$(XPROP_CASE_DIR)/simulation.log); then \
+		echo "FAIL check-xprop-case: the check passed the RTL without the reset"; exit 1; \
+	fi
+	@grep -q '^m_index_tvalid unknown in' $(XPROP_CASE_DIR)/simulation.log \
+		|| { echo "FAIL check-xprop-case: m_index_tvalid was never unknown"; exit 1; }
+	@echo "PASS check-xprop-case: the check fails without the reset of index_valid, as it must"
