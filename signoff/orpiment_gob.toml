@@ -125,3 +125,14 @@ reason = "four-phase status acknowledge into the two-flop synchronizer of gob_co
 scheme = "qualified"
 from = ["u_config_sync.status_flags"]
 reason = "status send register, held while the status request is up and taken by the APB side on the synchronized request"
+
+# Structure
+[[allow]]
+what = "constant_output"
+names = ["m_index_tdata[102]", "m_index_tdata[103]", "m_index_tdata[104]", "m_index_tdata[105]", "m_index_tdata[106]", "m_index_tdata[107]", "m_index_tdata[108]", "m_index_tdata[109]", "m_index_tdata[110]", "m_index_tdata[111]", "m_index_tdata[112]", "m_index_tdata[113]", "m_index_tdata[114]", "m_index_tdata[115]", "m_index_tdata[116]", "m_index_tdata[117]", "m_index_tdata[118]", "m_index_tdata[119]", "m_index_tdata[120]", "m_index_tdata[121]", "m_index_tdata[122]", "m_index_tdata[123]", "m_index_tdata[124]", "m_index_tdata[125]", "m_index_tdata[126]", "m_index_tdata[127]"]
+reason = "bits 127 to 102 of an index beat are reserved and always 0, so that the beat keeps the 128-bit width of the other streams"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "the registers are 32-bit words, so the byte offset within a word is ignored"
