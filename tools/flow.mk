@@ -4,6 +4,7 @@ SYNTH := gatesyn
 SYNTH_SCRIPT := tools/synth.tcl
 LAYOUT := laypnr -exit -no_splash
 PICTURE := QT_QPA_PLATFORM=offscreen openroad -exit -no_splash
+GDS_MERGE := $(or $(PYTHON_EXE),python3)
 FLOW_HOOKS := tools/hooks
 
 synth_command = $(SYNTH) $(SYNTH_SCRIPT)
