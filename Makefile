@@ -11,6 +11,8 @@ LANES ?=
 
 include tools/flow.mk
 -include tools/checks.mk
+-include tools/power.mk
+-include tools/own_checks.mk
 
 design_field = $(shell python3 -c 'import json; value = json.load(open("design.json"))["$(1)"]; print(" ".join(value) if isinstance(value, list) else value)')
 RTL_FILES := $(call design_field,files)
@@ -30,7 +32,7 @@ export PLATFORM_DIR
 define stage
 	@mkdir -p $(FLOW_DIR)/reports $(LOG_DIR)
 	@hash=$$({ sha256sum $(2) | cut -d' ' -f1; echo "$(3)"; } | sha256sum | cut -d' ' -f1); \
-	log=$(LOG_DIR)/$(basename $(notdir $(1))).log; \
+	log=$(LOG_DIR)/$(notdir $(1)).log; \
 	if [ -e $(1) ] && [ "$$(cat $(1).inputs 2>/dev/null)" = "$$hash" ]; then \
 		echo "$(1): inputs unchanged"; \
 	else \
@@ -76,11 +78,39 @@ $(FLOW_DIR)/placed.def: $(FLOW_DIR)/scan.odb FORCE
 	$(call stage,$@,$< flow/place.tcl flow/stitch.tcl $(SDC_FILES) $(SETTINGS) $(TOOL_FILES),FLOW_SDC=$(FUNC_SDC) $(call layout_command,flow/place.tcl))
 
 $(FLOW_DIR)/placed.png: $(FLOW_DIR)/placed.def FORCE
-	$(call stage,$@,$< flow/picture.tcl $(SETTINGS),$(call picture_command,flow/picture.tcl))
+	$(call stage,$@,$< flow/picture.tcl $(SETTINGS),FLOW_PICTURE=placed $(call picture_command,flow/picture.tcl))
+
+$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/placed.def FORCE
+	$(call stage,$@,$< flow/cts.tcl $(SDC_FILES) $(SETTINGS) $(TOOL_FILES),FLOW_SDC=$(FUNC_SDC) $(call layout_command,flow/cts.tcl))
+
+$(FLOW_DIR)/global_route.odb: $(FLOW_DIR)/cts.odb FORCE
+	$(call stage,$@,$< flow/global_route.tcl $(SDC_FILES) $(SETTINGS) $(TOOL_FILES),FLOW_SDC=$(FUNC_SDC) $(call layout_command,flow/global_route.tcl))
+
+$(FLOW_DIR)/route.odb: $(FLOW_DIR)/global_route.odb FORCE
+	$(call stage,$@,$< flow/detail_route.tcl $(SDC_FILES) $(SETTINGS) $(TOOL_FILES),FLOW_SDC=$(FUNC_SDC) $(call layout_command,flow/detail_route.tcl))
+
+# The final stage also writes final.odb and final.v beside the DEF.
+$(FLOW_DIR)/final.def: $(FLOW_DIR)/route.odb FORCE
+	$(call stage,$@,$< flow/final.tcl $(SDC_FILES) $(SETTINGS),FLOW_SDC=$(FUNC_SDC) $(call layout_command,flow/final.tcl))
+
+# Cells without a layout of their own: the ring and accumulator macros
+GDS_ALLOW_EMPTY := fake.*
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+CELL_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,$(call design_field,macros),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def FORCE
+	$(call stage,$@,$< flow/gds.py,$(GDS_MERGE) flow/gds.py --def $< --top $(call design_field,top) \
+		--technology $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(CELL_LEF) --gds $(CELL_GDS) \
+		--allow-empty '$(GDS_ALLOW_EMPTY)' --work $(FLOW_DIR)/klayout --output $@)
+
+$(FLOW_DIR)/final.png: $(FLOW_DIR)/final.def FORCE
+	$(call stage,$@,$< flow/picture.tcl $(SETTINGS),FLOW_PICTURE=final $(call picture_command,flow/picture.tcl))
 
 # Targets
-.PHONY: all synth floorplan macros pins pdn reserve scan place picture ci-flow clean
-all: place picture
+.PHONY: all synth floorplan macros pins pdn reserve scan place picture cts route final gds picture-final signoff ci-flow clean
+all: gds picture picture-final
 synth: $(FLOW_DIR)/synth.v
 floorplan: $(FLOW_DIR)/scan.odb
 macros: $(FLOW_DIR)/macros.odb
@@ -90,6 +120,16 @@ reserve: $(FLOW_DIR)/reserve.odb
 scan: $(FLOW_DIR)/scan.odb
 place: $(FLOW_DIR)/placed.def
 picture: $(FLOW_DIR)/placed.png
+cts: $(FLOW_DIR)/cts.odb
+route: $(FLOW_DIR)/route.odb
+final: $(FLOW_DIR)/final.def
+gds: $(FLOW_DIR)/final.gds
+picture-final: $(FLOW_DIR)/final.png
+
+# Sign-off reads the synthesized netlist, the final DEF and the GDS, and
+# runs for about 20 minutes. Its report is in build/signoff.
+signoff: $(FLOW_DIR)/final.gds
+	signoff run signoff/orpiment_gob.toml
 
 # CI runs the flow through placement, which leaves the placed DEF for the
 # early sign-off and the synthesized netlist for equivalence.

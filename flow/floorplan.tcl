@@ -37,6 +37,10 @@ if {$row_count % 2} {
     incr row_count
 }
 set core_height [expr {$row_count * $row_height}]
+if {[info exists frozen_core_width]} {
+    set core_width $frozen_core_width
+    set core_height $frozen_core_height
+}
 
 set die_width [expr {$core_width + 2 * $CORE_MARGIN}]
 set die_height [expr {$core_height + 2 * $CORE_MARGIN}]

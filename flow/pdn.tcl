@@ -30,23 +30,39 @@ set stack_offset [expr {[lindex $track_xs $index] / 1000.0 - $core_left}]
 
 # Core grid
 # M8 and M9 form the mesh, and the M9 straps are the block's supply pins.
-# The stacks from the M1 rails end on M7, below M8, because M8 runs
+# The stacks from the rails end on M7, below M8, because M8 runs
 # parallel to the rails and covers rails of the other net.
 define_pdn_grid -name core_grid -voltage_domains Core -pins M9 -starts_with POWER
-add_pdn_stripe -grid core_grid -layer $rail_layer -width 0.018 -followpins
+foreach layer $rail_layers {
+    add_pdn_stripe -grid core_grid -layer $layer -width $rail_width -followpins
+}
 add_pdn_stripe -grid core_grid -layer $reserved_layer -width $stack_width -pitch $strap_pitch -offset $stack_offset -extend_to_boundary
 add_pdn_stripe -grid core_grid -layer M8 -width $mesh_width -pitch $mesh_pitch -offset [expr {$mesh_pitch / 4}] -extend_to_boundary
 add_pdn_stripe -grid core_grid -layer M9 -width $strap_width -pitch $strap_pitch -offset [expr {$strap_pitch / 4}] -extend_to_boundary
-add_pdn_connect -grid core_grid -layers [list $rail_layer $reserved_layer]
+add_pdn_connect -grid core_grid -layers $rail_layers
+add_pdn_connect -grid core_grid -layers [list [lindex $rail_layers end] $reserved_layer]
 add_pdn_connect -grid core_grid -layers [list $reserved_layer M8] -cut_pitch $stack_cut_pitch
 add_pdn_connect -grid core_grid -layers {M8 M9} -cut_pitch $stack_cut_pitch
 
-# Macro grid
+# Macro grids
 # The macros' supply pins are M4 stripes under the core grid. Stacks join
 # them to the M7 straps, which lie close enough that every macro has at
 # least one of each net above it.
-define_pdn_grid -name macro_grid -voltage_domains Core -macro -cells $macro_masters -halo 0
-add_pdn_connect -grid macro_grid -layers [list $macro_pin_layer $reserved_layer]
+define_pdn_grid -name ring_grid -voltage_domains Core -macro -cells $ring_master -halo 0
+add_pdn_connect -grid ring_grid -layers [list $macro_pin_layer $reserved_layer]
+
+# A bank is 8.4 um wide and lies under one M7 strap of each net. Fed by
+# that strap's single-cut stacks, its 7.9 mW (Liberty's and the 2 mW
+# budget) dropped 5.8% on VDD and 6.7% on VSS. M5 and M6 stripes over
+# the bank spread the current over many stacks.
+define_pdn_grid -name bank_grid -voltage_domains Core -macro -cells $bank_master -halo 0
+foreach {layer width} $bank_strap_widths {
+    add_pdn_stripe -grid bank_grid -layer $layer -width $width -pitch $bank_strap_pitch -offset [expr {$bank_strap_pitch / 4}]
+}
+add_pdn_connect -grid bank_grid -layers [list $macro_pin_layer $reserved_layer]
+add_pdn_connect -grid bank_grid -layers [list $macro_pin_layer M5] -cut_pitch $stack_cut_pitch
+add_pdn_connect -grid bank_grid -layers {M5 M6} -cut_pitch $stack_cut_pitch
+add_pdn_connect -grid bank_grid -layers [list M6 $reserved_layer] -cut_pitch $stack_cut_pitch
 
 pdngen
 

@@ -25,6 +25,25 @@ check_supply_pins
 # the case is lifted while the nets are repaired.
 estimate_parasitics -placement
 buffer_ports
+
+# buffer_ports may pass over inputs held by case analysis, and every
+# port needs a buffer of its own.
+set block [ord::get_db_block]
+set index 0
+foreach port [get_ports {scan_en test_mode scan_in*}] {
+    set net [[$block findBTerm [get_name $port]] getNet]
+    set buffered 0
+    foreach iterm [$net getITerms] {
+        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set buffered 1
+        }
+    }
+    if {!$buffered} {
+        insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] \
+            -buffer_name input_buffer_$index -net_name input_buffered_$index
+        incr index
+    }
+}
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]

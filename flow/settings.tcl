@@ -57,6 +57,12 @@ set core_width_over_height 1.5
 set min_core_width 194.0
 set CORE_MARGIN 2.16
 
+# The outline was fixed at RTL freeze from the synthesis of the frozen RTL
+# (44,703 cells and 6,554 um2 of macros at 51.9%). The floorplan still
+# reports the utilization that the netlist gives in it.
+set frozen_core_width 202.824
+set frozen_core_height 135.540
+
 # Macros
 set pin_channel_width 12.0
 set MACRO_ROWS_HALO_X 2.0
@@ -72,12 +78,18 @@ set pin_corner_avoidance 5.0
 # Power grid
 set power_net VDD
 set ground_net VSS
-set rail_layer M1
+# The rails are doubled on M2. On M1 alone a rail is fed only every 5 um
+# through 0.018 um of metal, and two macro clock buffers in a channel
+# row dropped 2.8% on VSS.
+set rail_layers {M1 M2}
+set rail_width 0.018
 set strap_width 0.8
 set strap_pitch 5.0
 set mesh_width 1.6
 set mesh_pitch 10.0
 set stack_cut_pitch 0.114
+set bank_strap_widths {M5 0.408 M6 0.416}
+set bank_strap_pitch 1.2
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
 
@@ -87,6 +99,10 @@ set MAX_ROUTING_LAYER M7
 set MIN_CLK_ROUTING_LAYER M4
 set reserved_layer M7
 set reserved_track_step 3
+set ROUTING_LAYER_ADJUSTMENTS {M2-M7 0.25}
+set congestion_iterations 100
+set antenna_ratio_margin 10
+set droute_end_iter 64
 
 # Scan
 set scan_twins {
@@ -101,6 +117,23 @@ set synchronizer_first_stage {*.stage1*}
 # Placement
 set PLACE_DENSITY 0.62
 set SETUP_SLACK_MARGIN 0
+set port_buffer BUFx2_ASAP7_75t_L
+
+# Clock tree
+set clock_gate_pattern ICG*
+set clock_wire_layer M5
+set CTS_BUF_LIST {BUFx12f_ASAP7_75t_L}
+set CTS_ROOT_BUF BUFx12f_ASAP7_75t_L
+set clock_skew_limit 40
+set HOLD_SLACK_MARGIN 2
+
+# Fill
+# Each Vt has fillers of its own, which the legalizer pairs with the
+# implant of the cells beside a gap.
+set FILL_CELLS {}
+foreach vt $logic_vts {
+    lappend FILL_CELLS FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
 
 # Shared steps
 proc read_views {corners} {
@@ -237,6 +270,18 @@ proc check_supply_pins {} {
             }
         }
     }
+}
+
+# Hold repair in shift mode as well. The functional constraints hold
+# scan_en and scan_in at 0, which leaves the scan paths untimed, so both
+# are freed while the body runs. The scan inputs' 4 ns budget is a shift
+# budget, and their setup against the functional clock is set aside.
+proc with_scan_paths {body} {
+    unset_case_analysis [get_ports {scan_en scan_in*}]
+    set_false_path -setup -from [get_ports scan_in*]
+    uplevel 1 $body
+    unset_path_exceptions -setup -from [get_ports scan_in*]
+    set_case_analysis 0 [get_ports {scan_en scan_in*}]
 }
 
 # A hook folder may add a tool's own steps at named points of a stage.

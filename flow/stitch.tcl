@@ -106,6 +106,7 @@ foreach domain [lsort [dict keys $domains]] {
 }
 
 # Connections
+set scan_out_gate [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
 proc output_net {iterm name} {
     set net [$iterm getNet]
     if {$net eq "NULL"} {
@@ -137,11 +138,22 @@ foreach chain $chains {
         odb::dbInst_destroy $driver
         odb::dbNet_destroy $tied
     }
-    $scan_out connect $previous
+    # The chain's end is gated with scan_en, so that scan_out stays 0 in
+    # functional mode instead of following a datapath flop that has no reset.
+    set last_flop [lindex $flops end]
+    set gate [odb::dbInst_create $block $scan_out_gate "scan_out_gate_$index"]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect [[$block findBTerm scan_en] getNet]
+    set gated [odb::dbNet_create $block "scan_out_gated_$index"]
+    [$gate findITerm Y] connect $gated
+    $scan_out connect $gated
+    $gate setLocation {*}[$last_flop getLocation]
+    $gate setPlacementStatus PLACED
     puts $report [format "chain %2d  %-6s %5d flops" $index $domain [llength $flops]]
     incr index
 }
 close $report
+global_connect
 
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] eq "NULL"} {

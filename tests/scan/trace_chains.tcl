@@ -41,7 +41,8 @@ foreach statement [split $text ";"] {
         set driver([net_name $target]) [list buffer assign [net_name $source]]
         continue
     }
-    if {![regexp {^(SDFH|BUF|HB|INV|ICG)\S*\s} $statement]} continue
+    # The AND at each chain's end passes pin A while scan_en is 1.
+    if {![regexp {^(SDFH|BUF|HB|INV|ICG|AND2)\S*\s} $statement]} continue
     if {![regexp {^(\S+)\s+(\\\S+|\S+)\s*\((.*)\)$} $statement -> cell instance connections]} {
         puts "FAIL scan chains: cannot read [string range $statement 0 80]"
         exit 1
