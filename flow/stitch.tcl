@@ -107,6 +107,7 @@ foreach domain [lsort [dict keys $domains]] {
 
 # Connections
 set scan_out_gate [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
+set scan_out_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 proc output_net {iterm name} {
     set net [$iterm getNet]
     if {$net eq "NULL"} {
@@ -146,9 +147,18 @@ foreach chain $chains {
     [$gate findITerm B] connect [[$block findBTerm scan_en] getNet]
     set gated [odb::dbNet_create $block "scan_out_gated_$index"]
     [$gate findITerm Y] connect $gated
-    $scan_out connect $gated
     $gate setLocation {*}[$last_flop getLocation]
     $gate setPlacementStatus PLACED
+
+    # A port takes a buffer of its own, never the gate.
+    set buffer [odb::dbInst_create $block $scan_out_buffer "scan_out_buffer_$index"]
+    [$buffer findITerm A] connect $gated
+    set buffered [odb::dbNet_create $block "scan_out_buffered_$index"]
+    [$buffer findITerm Y] connect $buffered
+    $scan_out connect $buffered
+    $buffer setLocation {*}[$last_flop getLocation]
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
     puts $report [format "chain %2d  %-6s %5d flops" $index $domain [llength $flops]]
     incr index
 }
