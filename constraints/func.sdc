@@ -12,7 +12,4 @@ set_case_analysis 0 [get_ports scan_in*]
 
 source constraints/ports.sdc
 
-# The tester reads scan_out only while shifting, so its value in this mode is never used.
-set_false_path -to [get_ports scan_out*]
-
 source constraints/crossings.sdc
