@@ -453,7 +453,7 @@ proc output_net {inst} {
     return NULL
 }
 # Scan inputs and scan_out ports reached from a net through buffers and inverters, which repair may
-# have put between one flop and the next
+# have put between one flop and the next, and through the gate at each chain's end
 proc chain_next {net} {
     set found {}
     set seen {}
@@ -472,6 +472,9 @@ proc chain_next {net} {
                 if {[[$iterm getMTerm] getName] eq "SI"} {
                     lappend found [list flop $inst]
                 } elseif {[is_repeater $inst]} {
+                    lappend following [output_net $inst]
+                } elseif {[string match scan_out_gate* [$inst getName]] && [[$iterm getMTerm] getName] eq "A"} {
+                    # the gate that holds scan_out at 0 outside shift
                     lappend following [output_net $inst]
                 }
             }
