@@ -109,7 +109,7 @@ $(FLOW_DIR)/final.png: $(FLOW_DIR)/final.def FORCE
 	$(call stage,$@,$< flow/picture.tcl $(SETTINGS),FLOW_PICTURE=final $(call picture_command,flow/picture.tcl))
 
 # Targets
-.PHONY: all synth floorplan macros pins pdn reserve scan place picture cts route final gds picture-final doc-picture signoff ci-flow clean
+.PHONY: all synth floorplan macros pins pdn reserve scan place picture cts route final gds picture-final doc-picture signoff own-checks ci-flow clean
 all: gds picture picture-final
 synth: $(FLOW_DIR)/synth.v
 floorplan: $(FLOW_DIR)/scan.odb
@@ -134,6 +134,15 @@ doc-picture: $(FLOW_DIR)/final.def
 # runs for about 20 minutes. Its report is in build/signoff.
 signoff: $(FLOW_DIR)/final.gds
 	signoff run signoff/orpiment_gob.toml
+	$(MAKE) own-checks
+
+# The project's own checks of the targets that sign-off does not measure,
+# on the final netlist
+own-checks: $(FLOW_DIR)/final.gds
+	$(MAKE) check-scan-shift SCAN_NETLIST=$(FLOW_DIR)/final.v
+	$(MAKE) check-xprop
+	$(MAKE) check-xprop XPROP_NETLIST=$(FLOW_DIR)/final.v
+	$(MAKE) check-power check-gating check-vt
 
 # CI runs the flow through placement, which leaves the placed DEF for the
 # early sign-off and the synthesized netlist for equivalence.

@@ -913,6 +913,16 @@ the 52,000 of the statement of work, and 16 lanes is the only setting that meets
 goal.
 
 
+RTL freeze
+==========
+
+The RTL is frozen as of commit 05e93eb, the last commit that changed rtl/, after the first whole
+sign-off run of the routed layout (run record First whole sign-off run) had passed the testbench,
+coverage, mutants, equivalence, the RTL match and every timing check. The outline below was fixed
+at the same point. From here on an RTL change needs a reason from a report, a review or a failing
+test, and the run record that gives it.
+
+
 Floorplan
 =========
 
@@ -931,11 +941,29 @@ about 211 by 141 um at 1.5:1. The floorplan stage does the same sum from the syn
 makes the core 1.5 times as wide as it is high but never narrower than 194 um, and rounds the
 width to whole sites and the height to an even number of rows.
 
-At the first placement, in the same run of commit 211c35f (run record First placement at the
-real clock), the core is 204.444 by 136.620 um (1.50:1) and the die, with a margin of 2.16 um,
-208.764 by 140.940 um. The starting utilization is 51.9%. Like the cell counts, these are
-synthesis-stage figures. The outline is recomputed from each synthesis until RTL freeze, where
-it is fixed.
+Until RTL freeze the outline was recomputed from each synthesis. At the first placement, in the
+run of commit 211c35f (run record First placement at the real clock), the core was 204.444 by
+136.620 um. The outline was fixed at RTL freeze from the synthesis of the frozen RTL (44,703
+cells, 6,554 um\ :sup:`2` of macros):
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - width
+     - height
+     - ratio
+   * - core
+     - 202.824 um
+     - 135.540 um
+     - 1.50:1
+   * - die (core margin 2.16 um)
+     - 207.144 um
+     - 139.860 um
+     - 1.48:1
+
+The starting utilization in this outline is 51.9%. The floorplan stage now takes the frozen
+outline and still reports the utilization that the netlist gives in it.
 
 Placement
 ---------

@@ -1,0 +1,102 @@
+Runs
+====
+
+One row for each run that decided something. Timing is in ps: setup at SS in func, hold at FF
+(the worst mode), as the row's source read it. A record of each run stands beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - cells, area
+     - record
+   * - first full-size synthesis
+     - 211c35f
+     - synthesis
+     - +12 (estimate)
+     -
+     -
+     -
+     -
+     - 47,836 cells, 7,129 um2 of cells
+     - First full-size synthesis and the choice of LANES
+   * - first placement
+     - 211c35f
+     - placement
+     - +20.3
+     - 0
+     - -37.8 before the tree
+     -
+     -
+     - 52,085 cells, 53.3% utilization
+     - First placement at the real clock
+   * - clock tree, crosstalk counted twice (scratch)
+     - work tree after 211c35f
+     - clock tree
+     - +1.2
+     - 0
+     - repaired, 10,979 buffers
+     -
+     -
+     -
+     - Hold buffers after the clock tree
+   * - clock tree, crosstalk counted once (scratch)
+     - work tree after 211c35f
+     - clock tree
+     - +17.4
+     - 0
+     - repaired, 4,854 buffers
+     -
+     -
+     -
+     - Hold buffers after the clock tree
+   * - first routed layout, layout checks of sign-off
+     - work tree after 05e93eb
+     - routing
+     - +59.9
+     - 0
+     - -5.9 (shift, scan inputs)
+     - 0
+     - 0
+     - 58,168 cells, 56.9% utilization
+     - First whole sign-off run
+   * - first whole sign-off run
+     - work tree after 05e93eb
+     - sign-off
+     - +71.9
+     - 0
+     - +0.02 (shift)
+     - 0
+     - 0
+     - 59,116 cells, 9,055 um2, 57.2%
+     - First whole sign-off run
+   * - bank grid and M2 rails, whole sign-off run
+     - work tree after 291d353
+     - sign-off
+     - +57.9
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - 58,118 cells, 8,981 um2, 56.95%
+     - Static drop at the accumulator banks
+   * - frozen outline, gated scan outputs, whole sign-off run
+     - 0413d58
+     - sign-off
+     - +39.6
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 59,492 cells, 9,061 um2, 57.2%
+     - Sign-off run at RTL freeze
+
+The router's own timer read setup about 50 ps worse than sign-off on the routed layouts, and hold
+within about 1 ps.

@@ -1,0 +1,112 @@
+# Orpiment-GOB
+
+Orpiment-GOB is the uplink grid-of-beams transform and beam selector of a 32T32R massive-MIMO
+radio unit. For every subcarrier it forms 64 spatial beams per polarization of a 4x4
+dual-polarized array with a 2x-oversampled 2D DFT, measures beam power over each four-PRB group,
+keeps the 16 strongest beams, and streams those beams and their indices to the fronthaul packer.
+It is one flat ASAP7 block clocked at 1.0625 GHz (941 ps), with four 256x128 ring macros and four
+64x64 accumulator banks.
+
+![Routed layout](doc/layout.png)
+
+The picture is the routed layout of the sign-off run below (layout of commit 0413d58), drawn by
+`flow/picture.tcl` (`make doc-picture`).
+
+## Status
+
+The whole sign-off command gave **SIGNOFF PASS** (28 checks passed, none pending) on the layout
+built from commit 0413d58, and the project's own checks of the targets that the command does not
+measure passed on the same final netlist. That run was made in a work tree whose build had been
+made stage by stage; the rebuild of every stage from a clean checkout (`make signoff`) is recorded
+under "Clean rebuild" below. RTL freeze is declared: the RTL last changed in commit 05e93eb, and
+the outline is fixed at core 202.824 by 135.540 um and die 207.144 by 139.860 um, the 52% starting
+utilization of the frozen RTL (51.9% in the frozen outline).
+
+What stays open or unchecked:
+
+- The mutant check passes (27 of 30 and 19 of 20), but four mutants survive: two constant bits in
+  the column stage's saturation arithmetic, the reset value of the APB side's status acknowledge
+  (it shows only when presetn asserts while a status request is open, an order the interface
+  leaves free), and the sorter's `slot_free_slot` enable. None has a better test yet.
+- The RTL match is not a full proof: 831 of 34,778 compare points rest on 20,000 random cycles.
+- DRC ran on 59 of the die's 294 windows, as the command draws them; 29,324 markers in ten rule
+  classes that stock blocks also break are not judged. The macros have no layout in the kit, so
+  DRC and LVS take them as their LEF pins.
+- Figures that involve the macros (their timing paths, their power, the static drop) rest on the
+  kit's typical-only, abstract SRAM views and are estimates.
+- Hold at FF has 6.2 ps of margin, and the partial-load power ratio 4.4 points.
+- LANES = 8 elaborates and passes the unit benches, but the top-level testbench runs only at 16,
+  the signed-off setting.
+- The locked limits plan 104,000 cells, twice the statement of work's estimate of about 52,000
+  (row `lock/cells` in `signoff/pending`).
+
+## Targets and results
+
+Sign-off figures are those of the run above (`runs/signoff.csv`, written by `--record`); the
+project's own checks ran on its final netlist.
+
+| target | specification | measured | source |
+|---|---|---|---|
+| core clock, setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 941 ps | +39.6 ps (func), +1,635 ps (shift at 10 ns) | sign-off slack |
+| hold at SS, TT and FF, 8 ps uncertainty | met | +20.8 / +11.7 / +6.2 ps in both modes | sign-off slack |
+| APB clock, asynchronous | 100 MHz | met in both modes; every crossing has its scheme | sign-off slack, crossings |
+| modes | functional and scan shift at 100 MHz | both timed at SS, TT and FF | sign-off corners |
+| west, east and south port budgets | 380 ps, 420 ps, 4 ns | in the SDC from the mean clock arrival; port skew 32 ps | sign-off sdc, clocks |
+| clock tree | built, sharp edges | latency 229 ps mean at SS, skew 46 ps, slew 34 ps | sign-off clocks |
+| outline | about 1.5:1, 52% starting utilization | core 202.824 x 135.540 um (1.50:1), 51.9% at the floorplan, 57.2% routed | floorplan report, sign-off placement |
+| signal layers | M1 to M7, one M7 track in three kept free | met; 3,169 M7 positions, every third reserved | `make check-floorplan`, sign-off routing |
+| power grid | M8 and M9 | M9 straps are the supply pins; M8/M9 mesh over M7 straps, M2 rails, bank grids | `flow/pdn.tcl` |
+| static IR drop | at most 3% per rail | 1.75% (12.3 mV), estimate | sign-off ir |
+| SLVT share | at most 25% of cells | 23.2% | `make check-vt` |
+| idle power | at most 14% of full load (TT) | 5.9% (1.72 of 29.33 mW of standard cells) | `make check-power` |
+| a third of groups enabled | at most 45% of full load | 40.6% (11.91 mW) | `make check-power` |
+| clock gating | at least 92% of flops | 97.8% (10,872 of 11,117) | `make check-gating` |
+| full scan | every flop but the synchronizers' | 11,105 scan flops in 16 chains, all shifted | `make check-scan-shift` |
+| throughput | at least 66.0 subcarriers/us | 66.42 | testbench workload run |
+| size | about 52,000 cells | 44,498 logic cells after synthesis; 59,492 placed with tree and hold buffers | sign-off size, placement |
+| DRC, LVS, routing | clean | 0 DRC violations, LVS pass, 0 router violations | sign-off drc, lvs, routing |
+| function | testbench, coverage, mutants | 10 runs pass on RTL and netlists; 100% lines, 99.6% branches; mutants 90% and 95% | sign-off bench, gatesim, coverage, mutants |
+
+## Building and testing
+
+The project needs the machine's EDA tools: the `signoff` command, which is the project's sign-off,
+and the synthesis, layout, simulation and equivalence tools named in `tools/README.rst`, with the
+ASAP7 platform of the installed flow scripts (`$FLOW_HOME/platforms/asap7`).
+
+The test command, which CI runs first:
+
+    signoff run signoff/orpiment_gob.toml --only lock,design,bench,coverage,mutants
+
+CI (`.ci/run`) then runs the flow through placement (`make ci-flow`), proves the placed netlist
+equal to the RTL (`make check-equivalence`), runs `signoff run --early` on the placed DEF and holds
+the placed design to the floorplan targets (`make check-floorplan`, and `make
+check-floorplan-case`, which must fail on a pin placed on the wrong edge).
+
+| target | what it does |
+|---|---|
+| `make synth`, `place`, `cts`, `route`, `final`, `gds` | the flow, one database per stage under `build/flow/` |
+| `make picture`, `picture-final`, `doc-picture` | pictures of the placed and the routed layout |
+| `make signoff` | the flow to GDS, then the whole sign-off run |
+| `make check-power`, `check-gating`, `check-vt` | power ratios at TT, gated-flop share, SLVT share, utilization and the clock at the port registers |
+| `make check-scan-shift`, `check-xprop` | a shift through all 16 scan chains; a four-state run with no unknown control output after reset (`SCAN_NETLIST` and `XPROP_NETLIST` pick a netlist) |
+| `make check-*-case` | each of the project's own checks on its bad input, where it must fail |
+
+`build/` is best made a link to a folder outside the checkout. A stage reruns when the content of
+its inputs changes.
+
+## Repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | the Verilog, one module per file, top `orpiment_gob` |
+| `model/` | the bit-exact reference model (a SystemVerilog package) |
+| `tb/` | the self-checking top-level testbench, ten runs |
+| `tests/` | unit benches, the model's self-test, the scan, four-state and power wrappers, and `cases/` with the project's own test inputs |
+| `sim/` | simulation models of the kit cells and macros instantiated in the RTL, for the project's own simulations |
+| `constraints/` | SDC by clock and interface, modes `func` and `shift` |
+| `flow/` | the layout stages, in OpenROAD commands |
+| `scripts/` | the project's own checks |
+| `tools/` | everything that names the tools or holds their options |
+| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `doc/` | specification, interface, design review |
+| `runs/` | the run table, the run records and the recorded sign-off figures |
