@@ -49,3 +49,15 @@ to cover, and it was removed.
 The setup slack fell by 32 ps between the two runs. The worst paths of the two runs were not
 compared, so the cause is not known. The router's own timer read -6.9 ps on this layout, about
 46 ps below sign-off.
+
+A ``make signoff`` from a clean checkout of commit 37f1207 then rebuilt every stage and gave the
+same figures, with the record check comparing them against runs/signoff.csv:
+
+.. code-block:: text
+
+   PASS  record       22 of 22 items passed
+   SIGNOFF PASS orpiment_gob: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The project's own checks passed on its final netlist: scan shift through all 16 chains, no unknown
+control output after reset on the RTL and the netlist, idle power 6.4% and a third of groups 41.0%
+of full load (28.74 mW of standard cells), 97.8% of flops gated, 20.9% SLVT.

@@ -97,6 +97,16 @@ One row for each run that decided something. Timing is in ps: setup at SS in fun
      - 0
      - 59,492 cells, 9,061 um2, 57.2%
      - Sign-off run at RTL freeze
+   * - clean rebuild, make signoff
+     - 37f1207
+     - sign-off, own checks
+     - +39.6
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 59,492 cells, 9,061 um2, 57.2%
+     - Sign-off run at RTL freeze
 
 The router's own timer read setup about 50 ps worse than sign-off on the routed layouts, and hold
 within about 1 ps.

@@ -9,18 +9,17 @@ It is one flat ASAP7 block clocked at 1.0625 GHz (941 ps), with four 256x128 rin
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed layout of the sign-off run below (layout of commit 0413d58), drawn by
-`flow/picture.tcl` (`make doc-picture`).
+The picture is the routed layout of the sign-off run below, drawn by `flow/picture.tcl` (`make
+doc-picture`).
 
 ## Status
 
-The whole sign-off command gave **SIGNOFF PASS** (28 checks passed, none pending) on the layout
-built from commit 0413d58, and the project's own checks of the targets that the command does not
-measure passed on the same final netlist. That run was made in a work tree whose build had been
-made stage by stage; the rebuild of every stage from a clean checkout (`make signoff`) is recorded
-under "Clean rebuild" below. RTL freeze is declared: the RTL last changed in commit 05e93eb, and
-the outline is fixed at core 202.824 by 135.540 um and die 207.144 by 139.860 um, the 52% starting
-utilization of the frozen RTL (51.9% in the frozen outline).
+**Signed off.** `make signoff` from a clean checkout of commit 37f1207 rebuilt every stage to GDS
+and gave **SIGNOFF PASS** (29 checks passed, the record among them, none pending), and the
+project's own checks of the targets that the command does not measure all passed on the same final
+netlist. The figures below come from that run. RTL freeze is declared: the RTL last changed in
+commit 05e93eb, and the outline is fixed at core 202.824 by 135.540 um and die 207.144 by
+139.860 um, the 52% starting utilization of the frozen RTL (51.9% in the frozen outline).
 
 What stays open or unchecked:
 
@@ -34,7 +33,7 @@ What stays open or unchecked:
   DRC and LVS take them as their LEF pins.
 - Figures that involve the macros (their timing paths, their power, the static drop) rest on the
   kit's typical-only, abstract SRAM views and are estimates.
-- Hold at FF has 6.2 ps of margin, and the partial-load power ratio 4.4 points.
+- Hold at FF has 6.2 ps of margin, and the partial-load power ratio 4 points.
 - LANES = 8 elaborates and passes the unit benches, but the top-level testbench runs only at 16,
   the signed-off setting.
 - The locked limits plan 104,000 cells, twice the statement of work's estimate of about 52,000
@@ -42,8 +41,8 @@ What stays open or unchecked:
 
 ## Targets and results
 
-Sign-off figures are those of the run above (`runs/signoff.csv`, written by `--record`); the
-project's own checks ran on its final netlist.
+Figures come from the clean `make signoff` run of commit 37f1207; its sign-off figures equal those
+recorded in `runs/signoff.csv`, and the project's own checks ran on its final netlist.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -57,9 +56,9 @@ project's own checks ran on its final netlist.
 | signal layers | M1 to M7, one M7 track in three kept free | met; 3,169 M7 positions, every third reserved | `make check-floorplan`, sign-off routing |
 | power grid | M8 and M9 | M9 straps are the supply pins; M8/M9 mesh over M7 straps, M2 rails, bank grids | `flow/pdn.tcl` |
 | static IR drop | at most 3% per rail | 1.75% (12.3 mV), estimate | sign-off ir |
-| SLVT share | at most 25% of cells | 23.2% | `make check-vt` |
-| idle power | at most 14% of full load (TT) | 5.9% (1.72 of 29.33 mW of standard cells) | `make check-power` |
-| a third of groups enabled | at most 45% of full load | 40.6% (11.91 mW) | `make check-power` |
+| SLVT share | at most 25% of cells | 20.9% (12,424 of 59,492) | `make check-vt` |
+| idle power | at most 14% of full load (TT) | 6.4% (1.84 of 28.74 mW of standard cells) | `make check-power` |
+| a third of groups enabled | at most 45% of full load | 41.0% (11.78 mW) | `make check-power` |
 | clock gating | at least 92% of flops | 97.8% (10,872 of 11,117) | `make check-gating` |
 | full scan | every flop but the synchronizers' | 11,105 scan flops in 16 chains, all shifted | `make check-scan-shift` |
 | throughput | at least 66.0 subcarriers/us | 66.42 | testbench workload run |
