@@ -12,19 +12,27 @@ if {$scan_enable eq "NULL"} {
 }
 
 # Swap
-# Every DFFHQN takes its scan twin. The reset synchronizers are built of
-# DFFASRHQN, which has no twin and stays. The flops of the data
-# synchronizers stay plain too, so that a first stage feeds its second
-# stage and nothing else. SI is joined when the chains are stitched after
-# global placement.
-set synchronizer_flops {*.u_sync.stage*}
+# Every DFFHQN takes its scan twin. The reset synchronizers' first two
+# stages are DFFASRHQN, which has no twin and stays. Their two plain stages
+# and the flops of the data synchronizers stay plain too, so that a first
+# stage feeds its second stage and nothing else. SI is joined when the
+# chains are stitched after global placement.
+set synchronizer_flops {*.u_sync.stage* u_*_reset.assert_stage*}
+proc is_synchronizer_flop {name} {
+    foreach pattern $::synchronizer_flops {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
 set swapped 0
 set kept 0
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
     if {![dict exists $scan_twins $master_name]} continue
     set inst_name [$inst getName]
-    if {[string match $synchronizer_flops $inst_name]} {
+    if {[is_synchronizer_flop $inst_name]} {
         incr kept
         continue
     }
@@ -48,7 +56,7 @@ set plain 0
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
     if {[string match DFF* $master_name] && ![string match DFFASRHQN* $master_name]
-        && ![string match $synchronizer_flops [$inst getName]]} {
+        && ![is_synchronizer_flop [$inst getName]]} {
         incr plain
     }
 }

@@ -1,4 +1,7 @@
-// Reset synchronizer, asynchronous assertion and synchronous release
+// Reset synchronizer. The pin sets two flops asynchronously and they release on clock edges.
+// Two more plain flops follow, so that the reset reaches the logic on a clock edge in both
+// directions: it asserts at the second edge after the pin falls and releases at the fourth
+// edge after the pin rises.
 
 module gob_reset_sync (
   input  clk,
@@ -21,6 +24,16 @@ module gob_reset_sync (
     end
   end
 
+  // stage2 rises between edges when the pin falls, so the first of these flops can go metastable
+  // and the second gives the reset tree a clean, timed edge.
+  reg assert_stage1;
+  reg assert_stage2;
+
+  always @(posedge clk) begin
+    assert_stage1 <= stage2;
+    assert_stage2 <= assert_stage1;
+  end
+
   // Test mode hands the reset pin straight to the logic
   wire reset_pin = ~reset_n;
   wire functional = ~test_mode;
@@ -31,7 +44,7 @@ module gob_reset_sync (
     .A1 (test_mode),
     .A2 (reset_pin),
     .B1 (functional),
-    .B2 (stage2),
+    .B2 (assert_stage2),
     .Y  (reset)
   );
 

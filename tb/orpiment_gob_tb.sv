@@ -145,6 +145,52 @@ module orpiment_gob_tb;
   end
 
   // ---------------------------------------------------------------------------------------------
+  // Resets as the logic sees them
+  //
+  // Each reset asserts at the second rising edge of its clock after the pin falls and releases at
+  // the fourth after the pin rises. The bench follows the pins with the same stages, so that its
+  // checks and its models change state at the edges where the design does.
+
+  bit core_pin_stage1 = 1;
+  bit core_pin_stage2 = 1;
+  bit core_reset_stage1 = 1;
+  bit core_in_reset = 1;
+  bit apb_pin_stage1 = 1;
+  bit apb_pin_stage2 = 1;
+  bit apb_reset_stage1 = 1;
+  bit apb_in_reset = 1;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_pin_stage1 <= 1;
+      core_pin_stage2 <= 1;
+    end else begin
+      core_pin_stage1 <= 0;
+      core_pin_stage2 <= core_pin_stage1;
+    end
+  end
+
+  always @(posedge clk) begin
+    core_reset_stage1 <= core_pin_stage2;
+    core_in_reset <= core_reset_stage1;
+  end
+
+  always @(posedge pclk or negedge presetn) begin
+    if (!presetn) begin
+      apb_pin_stage1 <= 1;
+      apb_pin_stage2 <= 1;
+    end else begin
+      apb_pin_stage1 <= 0;
+      apb_pin_stage2 <= apb_pin_stage1;
+    end
+  end
+
+  always @(posedge pclk) begin
+    apb_reset_stage1 <= apb_pin_stage2;
+    apb_in_reset <= apb_reset_stage1;
+  end
+
+  // ---------------------------------------------------------------------------------------------
   // Errors and the end of a run
 
   int error_count = 0;
@@ -264,6 +310,7 @@ module orpiment_gob_tb;
   bit    source_offering_user = 0;
   bit    source_first = 0;
   bit    hold_symbol_start = 0;
+  bit    source_hold = 0;
   int    source_gap_percent = 0;
   int    source_gap_max = 1;
   int    source_pace = 0;
@@ -298,7 +345,7 @@ module orpiment_gob_tb;
       if (!source_offering) begin
         if (gap > 0) begin
           gap--;
-        end else if (rst_n && source_queue.size() > 0
+        end else if (rst_n && !source_hold && source_queue.size() > 0
                      && !(hold_symbol_start && source_queue[0].user)
                      && !(source_pace > 0 && source_queue[0].first && pace_count > 0)) begin
           beat = source_queue.pop_front();
@@ -420,8 +467,8 @@ module orpiment_gob_tb;
   // Core-side monitor
 
   bit      checks_armed = 0;
-  int      core_resets = 0;
-  int      core_resets_seen = 0;
+  bit      core_was_in_reset = 1;
+  longint  core_cycle = 0;
   int      input_beats = 0;
   int      input_subcarriers = 0;
   realtime last_subcarrier_time = 0.0;
@@ -434,6 +481,7 @@ module orpiment_gob_tb;
   int           beam_beats_in_group = 0;
   int           beam_group_number = 0;
   int           index_group_numbers[$];
+  longint       index_accept_cycles[$];
   bit           index_stalled = 0;
   bit           beam_stalled = 0;
   logic [127:0] index_held_data = '0;
@@ -450,6 +498,7 @@ module orpiment_gob_tb;
     beam_groups = 0;
     beam_beats_in_group = 0;
     index_group_numbers.delete();
+    index_accept_cycles.delete();
     index_stalled = 0;
     beam_stalled = 0;
     index_unexpected_reported = 0;
@@ -514,6 +563,7 @@ module orpiment_gob_tb;
     if (data[101] !== 1'b1) begin
       index_groups++;
       index_group_numbers.push_back(int'(data[100:96]));
+      index_accept_cycles.push_back(core_cycle);
     end
   endfunction
 
@@ -525,6 +575,8 @@ module orpiment_gob_tb;
     bit           expected_last;
     if (beam_beats_in_group == 0) begin
       beam_group_number = index_group_numbers.size() > 0 ? index_group_numbers.pop_front() : -1;
+      if (index_accept_cycles.size() > 0)
+        void'(index_accept_cycles.pop_front());
       beam_groups++;
     end
     any = 0;
@@ -581,24 +633,24 @@ module orpiment_gob_tb;
   endfunction
 
   function automatic void monitor_core();
-    bit reset_between;
-    reset_between = core_resets != core_resets_seen;
-    core_resets_seen = core_resets;
+    bit leaving_reset;
+    leaving_reset = core_was_in_reset && !core_in_reset;
+    core_was_in_reset = core_in_reset;
 
     if ($isunknown({s_iq_tready, m_beam_tvalid, m_index_tvalid}))
       fail($sformatf("unknown control output: s_iq_tready %b m_beam_tvalid %b m_index_tvalid %b",
                      s_iq_tready, m_beam_tvalid, m_index_tvalid));
 
     // nothing moves while the core is in reset
-    if (!rst_n) begin
+    if (core_in_reset) begin
       if (s_iq_tready !== 1'b0 || m_beam_tvalid !== 1'b0 || m_index_tvalid !== 1'b0)
         fail($sformatf("port active during core reset: s_iq_tready %b m_beam_tvalid %b m_index_tvalid %b",
                        s_iq_tready, m_beam_tvalid, m_index_tvalid));
       clear_stream_state();
       return;
     end
-    if (reset_between)
-      clear_stream_state();
+    if (leaving_reset && s_iq_tready !== 1'b1)
+      fail("s_iq_tready is 0 in the first cycle after the core reset");
 
     // a stalled beat stays, unchanged, until it is taken
     if (index_stalled) begin
@@ -619,9 +671,15 @@ module orpiment_gob_tb;
       fail("unknown bits on a valid beam beat");
 
     // a group's first beam beat waits for its index beat to be taken
+    // and comes four cycles after it at the earliest
     if (m_beam_tvalid && beam_beats_in_group == 0 && index_groups <= beam_groups) begin
       if (!order_reported)
         fail($sformatf("beam beat of group %0d offered before its index beat was taken", beam_groups));
+      order_reported = 1;
+    end else if (m_beam_tvalid && beam_beats_in_group == 0 && core_cycle - index_accept_cycles[0] < 4) begin
+      if (!order_reported)
+        fail($sformatf("beam beat of group %0d offered %0d cycles after its index beat was taken",
+                       beam_groups, core_cycle - index_accept_cycles[0]));
       order_reported = 1;
     end else begin
       order_reported = 0;
@@ -660,11 +718,34 @@ module orpiment_gob_tb;
     beam_stalled = m_beam_tvalid && !m_beam_tready;
     beam_held_data = m_beam_tdata;
     beam_held_last = m_beam_tlast;
+
+    // The reset reaches the logic at this edge, after the transfers above.
+    if (core_reset_stage1)
+      reset_models();
   endfunction
 
   always @(posedge clk) begin
+    core_cycle++;
     if (checks_armed)
       monitor_core();
+  end
+
+  // The neighbours sample these outputs without a synchronizer, so they may change only at a
+  // rising edge of their own clock, when a reset asserts as well. The reset pins move an eighth
+  // of a period or more after an edge.
+  realtime clk_edge_time = 0.0;
+  realtime pclk_edge_time = 0.0;
+
+  always @(posedge clk)
+    clk_edge_time = $realtime;
+
+  always @(posedge pclk)
+    pclk_edge_time = $realtime;
+
+  always @(s_iq_tready or m_beam_tvalid or m_index_tvalid) begin
+    if (checks_armed && $realtime - clk_edge_time > reset_delay_ns / 2.0)
+      fail($sformatf("core output changed %0.3f ns after a clk edge: s_iq_tready %b m_beam_tvalid %b m_index_tvalid %b",
+                     $realtime - clk_edge_time, s_iq_tready, m_beam_tvalid, m_index_tvalid));
   end
 
   // ---------------------------------------------------------------------------------------------
@@ -681,9 +762,15 @@ module orpiment_gob_tb;
     if (apb_armed) begin
       if ($isunknown(apb_pready))
         fail("apb_pready unknown");
-      if (!presetn && apb_pready !== 1'b0)
+      if (apb_in_reset && apb_pready !== 1'b0)
         fail("apb_pready high while the register block is in reset");
     end
+  end
+
+  // See the core outputs above
+  always @(apb_pready) begin
+    if (apb_armed && $realtime - pclk_edge_time > APB_DELAY_NS / 4.0)
+      fail($sformatf("apb_pready changed %0.3f ns after a pclk edge", $realtime - pclk_edge_time));
   end
 
   function automatic bit unmapped(logic [11:0] address);
@@ -879,8 +966,6 @@ module orpiment_gob_tb;
     @(posedge clk);
     #(reset_delay_ns);
     rst_n = 0;
-    core_resets++;
-    reset_models();
     if (!keep_queue)
       source_queue.delete();
     expected_sticky[8] = 1;
@@ -901,19 +986,24 @@ module orpiment_gob_tb;
     core_reset_release();
   endtask
 
-  function automatic void register_reset_assert();
+  // Returns just after the pclk edge at which the reset reaches the registers, so the caller must
+  // have no transfer open.
+  task automatic register_reset_assert();
     presetn = 0;
     register_resets++;
+    wait (apb_in_reset);
+    #(APB_DELAY_NS / 2.0);
     mirror_group_enable = '0;
     mirror_output_shift = '0;
     expected_sticky = '0;
-  endfunction
+  endtask
 
   // Leaves the caller just after the rising pclk edge that ends the reset.
   task automatic register_reset_release();
     @(posedge pclk);
     #(APB_DELAY_NS / 2.0);
     presetn = 1;
+    wait (!apb_in_reset);
     presetn_release_time = $realtime;
     #(APB_DELAY_NS / 2.0);
   endtask
@@ -1159,7 +1249,7 @@ module orpiment_gob_tb;
     apb_access_now(1, ADDRESS_OUTPUT_SHIFT, 32'h1, value, slverr);
     if (slverr !== 1'b0)
       fail("APB write in the first cycle after the register-block reset refused");
-    if (apb_waits > 2)
+    if (apb_waits != 0)
       fail($sformatf("first APB access after the register-block reset waited %0d cycles", apb_waits));
     mirror_write(ADDRESS_OUTPUT_SHIFT, 32'h1);
     check_mirror();
@@ -1189,6 +1279,62 @@ module orpiment_gob_tb;
     queue_symbol(100, STYLE_WAVES);
     drain("traffic across register-block resets");
     check_status("register-block resets");
+
+    // a core reset in mid-symbol, then a pause and an apply before the rest of the cut symbol
+    // comes, which is dropped as beats outside a symbol
+    apply_config(ALL_GROUPS, 2'd1);
+    queue_symbol(100, STYLE_WAVES);
+    base = input_subcarriers;
+    wait_subcarriers(base + 40);
+    repeat (3)
+      @(posedge clk);
+    source_hold = 1;
+    core_reset(10, 1);
+    repeat (100)
+      @(posedge clk);
+    apply_config(32'h0000_0003, 2'd2);
+    source_hold = 0;
+    wait_source_idle("rest of the cut symbol after an apply");
+    repeat (400)
+      @(posedge clk);
+    if (expected_sticky[12] !== 1'b1)
+      fail("bench: the cut symbol left no beats for after the reset");
+    clear_status("apply between a core reset and the rest of the cut symbol");
+    queue_symbol(100, STYLE_WAVES);
+    drain("symbol after the rest of the cut symbol");
+    clear_status("symbol after the rest of the cut symbol");
+
+    // an event that the core sends while the register block is in reset reaches STATUS after it
+    @(posedge pclk);
+    #(APB_DELAY_NS / 2.0);
+    register_reset_assert();
+    queue_subcarrier(make_subcarrier(STYLE_WAVES), 0, -1, 1);
+    wait_source_idle("beat outside a symbol during a register-block reset");
+    repeat (100)
+      @(posedge clk);
+    register_reset_release();
+    clear_status("event sent during a register-block reset");
+
+    // and a register-block reset at each step of a status exchange never stops later events
+    for (int step = 0; step < 8; step++) begin
+      queue_subcarrier(make_subcarrier(STYLE_WAVES), 0, -1, 1);
+      wait_source_idle("beat outside a symbol before a register-block reset");
+      #(4.0 * step);
+      register_reset_assert();
+      repeat (2)
+        @(posedge pclk);
+      register_reset_release();
+      repeat (300)
+        @(posedge clk);
+      read_register(ADDRESS_STATUS, value);
+      if ((value & STICKY_MASK & ~32'h1000) != 0)
+        fail($sformatf("STATUS %h after a register-block reset during a status exchange", value));
+      expected_sticky = value & STICKY_MASK;
+      clear_status("register-block reset during a status exchange");
+      queue_subcarrier(make_subcarrier(STYLE_WAVES), 0, -1, 1);
+      wait_source_idle("beat outside a symbol after a register-block reset");
+      clear_status("event after a register-block reset during a status exchange");
+    end
   endtask
 
   task automatic run_config();
@@ -1278,6 +1424,28 @@ module orpiment_gob_tb;
     queue_symbol(100, STYLE_WAVES);
     drain("apply over a core reset");
 
+    // a core reset at each step of an apply, which is then taken after the reset or lost, and
+    // never leaves BUSY set
+    for (int step = 0; step < 8; step++) begin
+      write_register(ADDRESS_GROUP_ENABLE, step % 2 ? 32'h0000_0006 : 32'h0000_0009);
+      write_register(ADDRESS_OUTPUT_SHIFT, 2'(step));
+      fork
+        write_register(ADDRESS_CONTROL, 32'h1);
+        begin
+          #(5.0 + 7.0 * step);
+          core_reset(3);
+        end
+      join
+      wait_not_busy();
+      model[0].set_config(step % 2 ? 32'h0000_0006 : 32'h0000_0009, 2'(step));
+      clear_status("core reset during an apply");
+      queue_symbol(60, STYLE_WAVES);
+      drain("core reset during an apply");
+      apply_config(ALL_GROUPS, 2'd0);
+      join_models();
+    end
+    drain("core resets during applies");
+
     // a register-block reset after a core reset must not apply the old holding register
     apply_config(32'h0000_0003, 2'd1);
     queue_symbol(60, STYLE_WAVES);
@@ -1335,6 +1503,21 @@ module orpiment_gob_tb;
     drain("early tlast at a group boundary");
     clear_status("early tlast at a group boundary");
 
+    // tuser after a full group whose next group is disabled, and tlast on beat 3 of the first
+    // subcarrier of a group
+    apply_config(32'h0000_0001, 2'd1);
+    queue_symbol(GROUP_SIZE, STYLE_WAVES, 0);
+    queue_symbol(60, STYLE_WAVES);
+    drain("tuser at a group boundary, next group disabled");
+    clear_status("tuser at a group boundary, next group disabled");
+    apply_config(32'h0000_0003, 2'd1);
+    queue_symbol(GROUP_SIZE, STYLE_WAVES, 0);
+    queue_subcarrier(make_subcarrier(STYLE_WAVES), 0, 3, 4);
+    queue_symbol(60, STYLE_WAVES);
+    drain("early tlast in the first subcarrier of a group");
+    clear_status("early tlast in the first subcarrier of a group");
+    apply_config(ALL_GROUPS, 2'd1);
+
     // a one-beat symbol, tuser and tlast together
     queue_subcarrier(make_subcarrier(STYLE_WAVES), 1, 0, 1);
     queue_symbol(60, STYLE_WAVES);
@@ -1373,6 +1556,7 @@ module orpiment_gob_tb;
 
   task automatic run_short();
     int lengths[6] = '{49, 84, 95, 96, 1, 47};
+    int base;
 
     // last groups of 1, 36, 47 and 48 subcarriers, back to back
     apply_config(ALL_GROUPS, 2'd2);
@@ -1399,6 +1583,17 @@ module orpiment_gob_tb;
       @(posedge clk);
     beam_ready_mode = READY_ALWAYS;
     drain("short symbols, both outputs stalled");
+
+    // the index stream stalled alone holds back every beam beat
+    index_ready_mode = READY_STALLED;
+    base = beam_beats;
+    queue_symbol(3 * GROUP_SIZE + 5, STYLE_MIXED);
+    repeat (4000)
+      @(posedge clk);
+    if (beam_beats != base)
+      fail($sformatf("%0d beam beats left while the index stream was stalled", beam_beats - base));
+    index_ready_mode = READY_ALWAYS;
+    drain("index stream stalled alone");
 
     // group ends at the real input rate, about 35 cycles a subcarrier
     apply_config(ALL_GROUPS, 2'd3);

@@ -89,20 +89,37 @@ module wrappers_tb;
     @(negedge clk);
     check(gated_edges == glitch_start, "enable pulse in the high phase reached the gated clock");
 
-    // Reset synchronizer, asynchronous assertion and release after two edges
+    // Reset synchronizer, asserted at the second edge after reset_n falls and released at the
+    // fourth after it rises
     check(synced_reset === 1'b1, "reset not asserted while reset_n is low");
     @(negedge clk);
     reset_n = 1'b1;
+    repeat (3) @(posedge clk);
+    #1 check(synced_reset === 1'b1, "reset released after three edges");
     @(posedge clk);
-    #1 check(synced_reset === 1'b1, "reset released after one edge");
-    @(posedge clk);
-    #1 check(synced_reset === 1'b0, "reset still asserted after two edges");
+    #1 check(synced_reset === 1'b0, "reset still asserted after four edges");
     #2 reset_n = 1'b0;
-    #0.1 check(synced_reset === 1'b1, "reset not asserted at once");
+    #0.1 check(synced_reset === 1'b0, "reset asserted between edges");
+    @(posedge clk);
+    #1 check(synced_reset === 1'b0, "reset asserted at the first edge");
+    @(posedge clk);
+    #1 check(synced_reset === 1'b1, "reset not asserted at the second edge");
+
+    // a pulse shorter than a period still gives a reset of two periods
     @(negedge clk);
     reset_n = 1'b1;
-    repeat (3) @(posedge clk);
+    repeat (4) @(posedge clk);
     #1 check(synced_reset === 1'b0, "reset stuck");
+    #1 reset_n = 1'b0;
+    #1 reset_n = 1'b1;
+    @(posedge clk);
+    #1 check(synced_reset === 1'b0, "short pulse asserted at the first edge");
+    @(posedge clk);
+    #1 check(synced_reset === 1'b1, "short pulse not asserted at the second edge");
+    @(posedge clk);
+    #1 check(synced_reset === 1'b1, "short pulse released after one period");
+    repeat (2) @(posedge clk);
+    #1 check(synced_reset === 1'b0, "short pulse never released");
 
     // Test mode hands reset_n straight through
     test_mode = 1'b1;
