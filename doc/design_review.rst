@@ -6,8 +6,10 @@ The plan was reviewed before any design work by reviewers who had no part in it,
 cases through it and reporting only faults they could show. The table keeps the result, with the
 fix now in the design and the test or run that covers each finding. Rows R10 to R13 and m9 are
 faults found in the design after that review, by the testbenches, synthesis and the sign-off
-checks. Testbench runs are given by their names as ``+test=NAME`` runs of the top-level
-testbench, and flow runs by the titles of their run records.
+checks. Rows S1 to S5 are cases from a second reading of the plan against the requirements, each
+run as a directed test on the design as it stood. Four of them the design already handled, and
+one (S2) needed a change. Testbench runs are given by their names as ``+test=NAME`` runs of the
+top-level testbench, and flow runs by the titles of their run records.
 
 .. list-table::
    :header-rows: 1
@@ -186,6 +188,65 @@ testbench, and flow runs by the titles of their run records.
        count.
      - Synthesis at both settings, run record First full-size synthesis and the choice of LANES,
        and workload
+   * - S1
+     - A reset of one domain during an exchange locked the plan's handshakes. With the rule that
+       neither side starts after a reset until it sees the other's signal low, a core reset
+       before the acknowledge left the core waiting for the request to fall and the register
+       block waiting for an acknowledge, with BUSY set and every later APPLY refused.
+       ``presetn`` during a status exchange locked the status path the same way.
+     - serious
+     - Already handled. Only the requesting side waits after its own reset. The answering side
+       starts with its acknowledge low and takes a request that is still high as a new one. The
+       specification and the interface now state the rule.
+     - config (a core reset at eight points of an apply, and an apply written during a core
+       reset) and resets (a status update sent during a register-block reset must reach STATUS,
+       and a register-block reset at eight points of a status exchange, each followed by an
+       event that must get through)
+   * - S2
+     - The reset asserted between clock edges. The synchronizer's output reached the D pins of
+       synchronously reset flops, the clock-gate enables and the ports gated with the reset at
+       any point of the cycle, so some flops could reset at that edge and others not, a gate
+       could pass a short pulse, and ``s_iq_tready``, ``m_beam_tvalid``, ``m_index_tvalid`` and
+       ``apb_pready`` fell between edges into neighbours that sample them without
+       synchronizers.
+     - serious
+     - Two plain flops after each reset synchronizer. The reset asserts at the second edge after
+       the pin falls and releases at the fourth after it rises, and the reset tree is an
+       ordinary timed register path.
+     - resets and config (every core output and ``apb_pready`` may change only at a rising edge
+       of its own clock), the wrappers' unit testbench, and sign-off timing, run record Reset
+       assertion at a clock edge
+   * - S3
+     - A symbol that ends with no complete subcarrier in its open group (``s_iq_tuser`` after a
+       full group, ``s_iq_tlast`` in a group's first subcarrier, or the end of an overflowing
+       symbol) had no end marker on the index stream, or an index beat without beams.
+     - serious
+     - Already handled. Such a symbol ends with an empty index beat carrying ``m_index_tlast``,
+       and an empty group takes no slot and no sort. In an overflowing symbol the 32nd group
+       keeps its normal beat, and the empty beat of group 0 ends the symbol.
+     - malformed (``s_iq_tuser`` after a full group, with the next group enabled and disabled,
+       ``s_iq_tlast`` on beat 1 and on beat 3 of a group's first subcarrier, and 33 groups)
+   * - S4
+     - Beats that arrive outside a symbol without ``s_iq_tuser``, such as the rest of a symbol
+       cut by a core reset, had no outcome in the plan. Starting a symbol at the first of them
+       gives a false end of symbol and, after an apply, beams of shifted rows.
+     - serious
+     - Already handled. They are dropped with NO_TUSER and send no index beat, and the next
+       ``s_iq_tuser`` beat is beat 0 of a new symbol. The interface now also says that a
+       configuration applied meanwhile waits for that beat.
+     - resets (the rest of a cut symbol after a core reset, once with the output stalled and once
+       with a pause and an apply before it arrives) and malformed (beats before any symbol and
+       after a symbol)
+   * - S5
+     - The plan's scheduler let pass 2 start once buffer B was full and the gather was free, so
+       with only the index stream stalled a group's beams could leave before its index beat.
+     - serious
+     - Already handled. The gather counts accepted index beats and stages a group's first beam
+       beat only when the count is above zero, which puts it four cycles after the acceptance at
+       the earliest. The interface says that the index beat must be accepted, not only offered.
+     - short (the index stream stalled alone for 4,000 cycles with the beam sink ready), with the
+       testbench checking in every cycle that a group's first beam beat comes at least four
+       cycles after its index beat was accepted
 
 The plan's review found nothing against the pin counts, the macro data, the accumulator's six-cycle
 limit, the room for hold buffers in the pin channels, or the power-ratio and gating targets. It

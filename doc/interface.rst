@@ -293,7 +293,9 @@ Order of the two streams
 
 Groups leave in input order on both streams. ``m_beam_tvalid`` is asserted for the first beat of
 a group at the earliest four cycles after the cycle in which that group's index beat was accepted
-(``m_index_tvalid`` and ``m_index_tready`` both 1). Apart from this the streams are independent,
+(``m_index_tvalid`` and ``m_index_tready`` both 1). Offering the index beat is not enough, so a
+sink that holds ``m_index_tready`` low gets no beam beat of that group, even with
+``m_beam_tready`` high. Apart from this the streams are independent,
 so the index beats of later groups may be sent while the beams of an earlier group are still
 going out, and a sink that holds ``m_index_tready`` low will in time hold up the beam stream and
 then the input stream.
@@ -374,10 +376,13 @@ Resets
 ======
 
 ``rst_n`` resets the core and ``presetn`` the register block. Each goes through its own
-synchronizer, with asynchronous assertion and release two edges of its own clock after the pin
-rises. The clock must run while its reset is released, and at power-up ``presetn`` must be held
-low for at least two ``pclk`` periods. No port accepts a transfer while the logic behind it is in
-reset.
+synchronizer and reaches the logic at a rising edge of its own clock. The reset asserts at the
+second edge after the pin falls and releases at the fourth edge after the pin rises, and
+transfers at the two edges after the pin falls complete as usual. A pulse of any width gives at
+least two cycles of reset. The clock must run while the reset asserts and releases, and at
+power-up ``presetn`` must be held low for at least two ``pclk`` periods. No port accepts a
+transfer while the logic behind it is in reset, and every output changes only at a rising edge
+of its own clock, resets included.
 
 .. list-table::
    :header-rows: 1
@@ -389,8 +394,7 @@ reset.
      - All data in flight are dropped, in the input buffers, the ring, the pipeline, the sorter,
        the gather and the output registers. ``s_iq_tready``, ``m_beam_tvalid`` and
        ``m_index_tvalid`` are gated with the synchronized reset at the port, so they are 0 from
-       the cycle the reset asserts until it is released, and no transfer completes in the cycle
-       it asserts. The core's copy of the configuration returns to its reset value (no group
+       the edge at which the reset asserts until the edge at which it is released. The core's copy of the configuration returns to its reset value (no group
        enabled, shift 0). A symbol cut by the reset is not resumed. Its remaining beats come
        outside a symbol and are dropped as NO_TUSER. STATUS.CORE_RESET is set once the status
        handshake completes after the reset, and software must apply the configuration again.
@@ -400,7 +404,8 @@ reset.
    * - Register block alone
      - GROUP_ENABLE, OUTPUT_SHIFT and STATUS return to their reset values and the apply request
        is cleared. The holding register is not reset. ``apb_pready`` is 0 while the synchronized
-       reset is asserted. BUSY stays 1 after the reset until the synchronized acknowledge is
+       reset is asserted. A status update that the core sends during the reset, or that is still
+       waiting to be taken when the reset asserts, reaches STATUS after the reset. BUSY stays 1 after the reset until the synchronized acknowledge is
        seen low, so an apply that was open cannot be restarted early. The core keeps running on
        its last applied configuration. An apply that was open when the reset asserted takes
        effect if the core had already seen its request, and is lost otherwise, so software must
@@ -409,8 +414,10 @@ reset.
      - The core starts with no group enabled, and STATUS.CORE_RESET reads 1 once the status
        handshake has run.
 
-After either reset, neither side of a handshake starts an exchange until it sees the other side's
-signal low.
+After its own reset, the side that raises a request (the register block for an apply, the core
+for a status update) starts no exchange until it sees the other side's acknowledge low. The side
+that answers starts with its acknowledge low and takes a request that is already high as a new
+one. Neither handshake can lock, whichever reset comes at whichever step.
 
 In the first cycle after the core reset is released, ``s_iq_tready`` is 1 and a beat with
 ``s_iq_tuser`` = 1 is accepted as the start of a symbol. In the first ``pclk`` cycle after the
@@ -467,7 +474,9 @@ follows is processed normally.
      - Outcome
      - STATUS bit
    * - A beat outside a symbol (after a reset or after ``s_iq_tlast``) without ``s_iq_tuser``
-     - The beat is dropped, also when it carries ``s_iq_tlast``.
+     - The beat is dropped, also when it carries ``s_iq_tlast``, and no index beat is sent for
+       it. A configuration applied meanwhile waits as usual. The next beat with
+       ``s_iq_tuser`` is beat 0 of a new symbol.
      - 12 NO_TUSER
    * - ``s_iq_tuser`` inside a symbol
      - A partial subcarrier in progress is dropped. The open group is closed as the symbol's last

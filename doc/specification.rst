@@ -668,14 +668,29 @@ Clocks, resets and modes
      - APB registers, asynchronous to ``clk``
 
 Each domain has its own reset (``rst_n`` for the core and ``presetn`` for the register block)
-through its own synchronizer, with asynchronous assertion and release after two edges of its
-clock. No scan flop in the ASAP7 library has an asynchronous reset, so every flop that needs a
-reset takes it synchronously through D, and only the reset synchronizers' own flops are reset
-asynchronously. A gated register still needs a clock edge to see its reset, so ``gob_clock_gate``
-ORs the synchronized reset into its enable. Every gated group is clocked while reset is held.
+through its own synchronizer, ``gob_reset_sync``. The pin sets the synchronizer's first two flops
+at once, and they release on the next two edges of the domain's clock. Two plain flops follow, so
+the reset reaches the logic at a rising clock edge in both directions. It asserts at the second
+edge after the pin falls and releases at the fourth edge after the pin rises. A pulse of any width
+gives at least two cycles of reset, as long as the clock runs.
+
+The two plain flops are there because a reset that asserted between edges would reach the D pins
+of the synchronously reset flops and the clock-gate enables at any point of the cycle. Some flops
+would then reset at that edge and others not, and a clock gate could pass a short pulse. The
+ports gated with the reset (``s_iq_tready``, ``m_beam_tvalid``, ``m_index_tvalid`` and
+``apb_pready``) would fall between edges, and the FFT, the packer and the APB master sample them
+without synchronizers. The first plain flop can go metastable when the pin falls, and the second
+gives it a cycle to settle. From there on the reset tree is an ordinary register path, timed like
+any other.
+
+No scan flop in the ASAP7 library has an asynchronous reset, so every flop that needs a reset
+takes it synchronously through D, and only the first two flops of each reset synchronizer are
+reset asynchronously. A gated register still needs a clock edge to see its reset, so
+``gob_clock_gate`` ORs the synchronized reset into its enable. Every gated group is clocked while
+reset is held.
 
 With ``test_mode`` at 1 the synchronizer's output follows the inverted reset pin, and with
-``test_mode`` at 0 its second stage. This selection is an instantiated AND-OR kit cell
+``test_mode`` at 0 its last stage. This selection is an instantiated AND-OR kit cell
 (AO22x1_ASAP7_75t_L). Written as a plain multiplexer, it was folded by synthesis into a complex
 gate whose consensus term let the reset pin reach the logic directly with ``test_mode`` low, which
 the crossing check rejects.
@@ -688,6 +703,14 @@ guards it is cleared by ``presetn``. Every crossing goes through ``gob_sync`` an
 the request and acknowledge bits. The data are stable while the request is open. What each reset
 does on its own, and the full register behaviour, are given in the document Orpiment-GOB
 interface.
+
+After its own reset, only the side that raises a request waits for the other side's signal to be
+low. The side that answers starts with its acknowledge low, so it takes a request that is still
+high as a new one. An apply request that is still high when a core reset ends is copied again,
+and a status request that is still high when a register-block reset ends is taken into STATUS.
+Neither handshake can then stay locked. Had
+the answering side also waited for the request to go low, both sides would wait for each other
+for good, because the requesting side holds its request until it sees an acknowledge.
 
 Status crosses back the same way. The core collects the error pulses in a pending set, which
 holds CORE_RESET after every core reset, power-up included. When the exchange is idle the pending
@@ -725,10 +748,10 @@ the register's clock. The enable still has about half the cycle after the input 
 APB decode, which has most of the 10 ns period to settle.
 
 Every flop is a scan flop except those of the reset synchronizers and the data synchronizers.
-The reset synchronizers use a flop with asynchronous set and reset (DFFASRHQN), which has no
-scan twin. The
-eight flops of the two data synchronizers stay plain flops, so that each first stage feeds its
-second stage and nothing else. There are 16 chains, and each clock domain shifts its own chains,
+The first two flops of a reset synchronizer use a flop with asynchronous set and reset
+(DFFASRHQN), which has no scan twin. Its two plain flops, and the eight flops of the two data
+synchronizers, stay plain flops, so that each first stage feeds its second stage and nothing
+else. There are 16 chains, and each clock domain shifts its own chains,
 so no chain crosses from ``clk`` to ``pclk``. Each domain gets chains in proportion to its flops,
 and at least one. At the first placement (see Floorplan) the register block's flops took one
 chain of 79 and the core's flops the other fifteen, about 727 each. That run still had the
@@ -916,11 +939,15 @@ goal.
 RTL freeze
 ==========
 
-The RTL is frozen as of commit 05e93eb, the last commit that changed rtl/, after the first whole
-sign-off run of the routed layout (run record First whole sign-off run) had passed the testbench,
-coverage, mutants, equivalence, the RTL match and every timing check. The outline below was fixed
-at the same point. From here on an RTL change needs a reason from a report, a review or a failing
-test, and the run record that gives it.
+The RTL was frozen as of commit 05e93eb, after the first whole sign-off run of the routed layout
+(run record First whole sign-off run) had passed the testbench, coverage, mutants, equivalence,
+the RTL match and every timing check. The outline below was fixed at the same point. From there
+on an RTL change needs a reason from a report, a review or a failing test, and the run record that
+gives it.
+
+One change has been made since. The reset synchronizers gained their two plain flops, so that a
+reset asserts at a clock edge (run record Reset assertion at a clock edge). It adds four flops,
+and the outline stays as it was.
 
 
 Floorplan
@@ -962,8 +989,9 @@ cells, 6,554 um\ :sup:`2` of macros):
      - 139.860 um
      - 1.48:1
 
-The starting utilization in this outline is 51.9%. The floorplan stage now takes the frozen
-outline and still reports the utilization that the netlist gives in it.
+The starting utilization in this outline was 51.9%, and it is 52.0% since the reset
+synchronizers gained their two plain flops. The floorplan stage now takes the frozen outline and
+still reports the utilization that the netlist gives in it.
 
 Placement
 ---------
