@@ -107,6 +107,16 @@ One row for each run that decided something. Timing is in ps: setup at SS in fun
      - 0
      - 59,492 cells, 9,061 um2, 57.2%
      - Sign-off run at RTL freeze
+   * - reset asserted at a clock edge, whole sign-off run
+     - 2e15fa9
+     - sign-off
+     - +47.3
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 60,309 cells, 9,168 um2, 57.6%
+     - Reset assertion at a clock edge
 
 The router's own timer read setup about 50 ps worse than sign-off on the routed layouts, and hold
 within about 1 ps.

@@ -14,26 +14,32 @@ doc-picture`).
 
 ## Status
 
-**Signed off.** `make signoff` from a clean checkout of commit 37f1207 rebuilt every stage to GDS
-and gave **SIGNOFF PASS** (29 checks passed, the record among them, none pending), and the
-project's own checks of the targets that the command does not measure all passed on the same final
-netlist. The figures below come from that run. RTL freeze is declared: the RTL last changed in
-commit 05e93eb, and the outline is fixed at core 202.824 by 135.540 um and die 207.144 by
-139.860 um, the 52% starting utilization of the frozen RTL (51.9% in the frozen outline).
+**Signed off.** The whole sign-off run with `--record` on the layout of commit 2e15fa9 gave
+**SIGNOFF PASS** (28 checks passed, none pending), and the project's own checks of the targets that
+the command does not measure all passed on the same final netlist. The figures below come from
+that run. The RTL was frozen at commit 05e93eb and has changed once since, when the reset
+synchronizers gained two plain flops so that a reset asserts at a clock edge (`runs/`, record
+Reset assertion at a clock edge). The outline is fixed at core 202.824 by 135.540 um and die
+207.144 by 139.860 um (52.0% starting utilization).
 
 What stays open or unchecked:
 
-- The mutant check passes (27 of 30 and 19 of 20), but four mutants survive: two constant bits in
-  the column stage's saturation arithmetic, the reset value of the APB side's status acknowledge
-  (it shows only when presetn asserts while a status request is open, an order the interface
-  leaves free), and the sorter's `slot_free_slot` enable. None has a better test yet.
-- The RTL match is not a full proof: 831 of 34,778 compare points rest on 20,000 random cycles.
-- DRC ran on 59 of the die's 294 windows, as the command draws them; 29,324 markers in ten rule
+- The mutant check passes (28 of 30 and 19 of 20), but three mutants survive: two in the column
+  stage's saturation arithmetic (bit 33 of a difference stuck at 0 in the saturation test, bit 10
+  of the shifted constant operand inverted) and the enable of the sorter's `slot_free_slot`. No
+  test can catch them, because none changes an output: the first needs a sum below -3 x 2^31
+  that the operand ranges never reach, the second changes only bits below those that the rounding
+  reads, and the third loads the same slot number one cycle earlier, before anything reads it.
+  This rests on reasoning from the RTL, and no committed proof shows it.
+- The RTL match is not a full proof: 826 of 34,790 compare points rest on 20,000 random cycles.
+- DRC ran on 59 of the die's 294 windows, as the command draws them; 29,579 markers in ten rule
   classes that stock blocks also break are not judged. The macros have no layout in the kit, so
   DRC and LVS take them as their LEF pins.
 - Figures that involve the macros (their timing paths, their power, the static drop) rest on the
   kit's typical-only, abstract SRAM views and are estimates.
-- Hold at FF has 6.2 ps of margin, and the partial-load power ratio 4 points.
+- Hold at FF has 6.5 ps of margin, and the partial-load power ratio 4 points. The last flow
+  placed about 2,000 more hold buffers than the one at RTL freeze (8,035 against 6,024), after a
+  clock tree with a wider spread at FF; the cause was not looked into further.
 - LANES = 8 elaborates and passes the unit benches, but the top-level testbench runs only at 16,
   the signed-off setting.
 - The locked limits plan 104,000 cells, twice the statement of work's estimate of about 52,000
@@ -41,30 +47,30 @@ What stays open or unchecked:
 
 ## Targets and results
 
-Figures come from the clean `make signoff` run of commit 37f1207; its sign-off figures equal those
-recorded in `runs/signoff.csv`, and the project's own checks ran on its final netlist.
+Figures come from the whole sign-off run of commit 2e15fa9, recorded in `runs/signoff.csv`, and the
+project's own checks ran on its final netlist.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 941 ps | +39.6 ps (func), +1,635 ps (shift at 10 ns) | sign-off slack |
-| hold at SS, TT and FF, 8 ps uncertainty | met | +20.8 / +11.7 / +6.2 ps in both modes | sign-off slack |
+| core clock, setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 941 ps | +47.3 ps (func), +1,622 ps (shift at 10 ns) | sign-off slack |
+| hold at SS, TT and FF, 8 ps uncertainty | met | +22.8 / +12.5 / +6.5 ps in both modes | sign-off slack |
 | APB clock, asynchronous | 100 MHz | met in both modes; every crossing has its scheme | sign-off slack, crossings |
 | modes | functional and scan shift at 100 MHz | both timed at SS, TT and FF | sign-off corners |
-| west, east and south port budgets | 380 ps, 420 ps, 4 ns | in the SDC from the mean clock arrival; port skew 32 ps | sign-off sdc, clocks |
-| clock tree | built, sharp edges | latency 229 ps mean at SS, skew 46 ps, slew 34 ps | sign-off clocks |
-| outline | about 1.5:1, 52% starting utilization | core 202.824 x 135.540 um (1.50:1), 51.9% at the floorplan, 57.2% routed | floorplan report, sign-off placement |
+| west, east and south port budgets | 380 ps, 420 ps, 4 ns | in the SDC from the mean clock arrival; port skew 11 ps (func), 41 ps (shift) | sign-off sdc, clocks |
+| clock tree | built, sharp edges | latency 224 ps mean at SS, skew 59 ps, slew 33 ps | sign-off clocks |
+| outline | about 1.5:1, 52% starting utilization | core 202.824 x 135.540 um (1.50:1), 52.0% at the floorplan, 57.6% routed | floorplan report, sign-off placement |
 | signal layers | M1 to M7, one M7 track in three kept free | met; 3,169 M7 positions, every third reserved | `make check-floorplan`, sign-off routing |
 | power grid | M8 and M9 | M9 straps are the supply pins; M8/M9 mesh over M7 straps, M2 rails, bank grids | `flow/pdn.tcl` |
-| static IR drop | at most 3% per rail | 1.75% (12.3 mV), estimate | sign-off ir |
-| SLVT share | at most 25% of cells | 20.9% (12,424 of 59,492) | `make check-vt` |
-| idle power | at most 14% of full load (TT) | 6.4% (1.84 of 28.74 mW of standard cells) | `make check-power` |
-| a third of groups enabled | at most 45% of full load | 41.0% (11.78 mW) | `make check-power` |
-| clock gating | at least 92% of flops | 97.8% (10,872 of 11,117) | `make check-gating` |
+| static IR drop | at most 3% per rail | 1.79% (12.6 mV), estimate | sign-off ir |
+| SLVT share | at most 25% of cells | 19.4% (11,674 of 60,309) | `make check-vt` |
+| idle power | at most 14% of full load (TT) | 6.4% (1.86 of 28.96 mW of standard cells) | `make check-power` |
+| a third of groups enabled | at most 45% of full load | 41.2% (11.92 mW) | `make check-power` |
+| clock gating | at least 92% of flops | 97.8% (10,872 of 11,121) | `make check-gating` |
 | full scan | every flop but the synchronizers' | 11,105 scan flops in 16 chains, all shifted | `make check-scan-shift` |
 | throughput | at least 66.0 subcarriers/us | 66.42 | testbench workload run |
-| size | about 52,000 cells | 44,498 logic cells after synthesis; 59,492 placed with tree and hold buffers | sign-off size, placement |
+| size | about 52,000 cells | 44,585 logic cells after synthesis; 60,309 placed with tree and hold buffers | sign-off size, placement |
 | DRC, LVS, routing | clean | 0 DRC violations, LVS pass, 0 router violations | sign-off drc, lvs, routing |
-| function | testbench, coverage, mutants | 10 runs pass on RTL and netlists; 100% lines, 99.6% branches; mutants 90% and 95% | sign-off bench, gatesim, coverage, mutants |
+| function | testbench, coverage, mutants | 10 runs pass on RTL and netlists; 100% lines, 99.6% branches; mutants 93% and 95% | sign-off bench, gatesim, coverage, mutants |
 
 ## Building and testing
 
