@@ -1063,8 +1063,10 @@ The reference model is bit-exact with the numerics above, and the self-checking 
 testbench checks every beam, index, ordering rule and reset case against it. Its runs are
 selected with ``+test=NAME``: workload (all groups enabled at full rate, which measures the
 throughput in subcarriers per microsecond and gives the activity for power), idle, partial (a
-third of the groups enabled), stalls, resets, config, malformed and short. The idle and partial
-runs, against the workload run, give the two power ratios and the share of gated flops. Unit
-testbenches check the transform against the direct sums, the accumulator and sorter against a
+third of the groups enabled), stalls, resets, config, malformed and short. In every run it also
+checks that the block's control outputs change only at a rising edge of their own clock, resets
+included, and that a group's first beam beat comes four cycles or more after its index beat was
+accepted. The idle and partial runs, against the workload run, give the two power ratios and the
+share of gated flops. Unit testbenches check the transform against the direct sums, the accumulator and sorter against a
 model of the sums and the top 16, the register block with both crossings and both resets, and
 the wrappers. The document Orpiment-GOB design review lists which run covers each finding.
