@@ -77,3 +77,141 @@ check-floorplan-case:
 	fi
 	@grep '^FAIL pins: s_iq_tvalid on south edge, wants west' $(CHECK_DIR)/floorplan_case.log
 	@echo "check_floorplan.tcl fails on tests/cases/pin_on_wrong_edge.def, as it must"
+
+# Equivalent mutants
+# The checker takes only a netlist as the candidate. Each unit is therefore synthesized from the
+# original RTL and proved against its words file (the RTL as read, with the netlist's flip-flops),
+# and each mutant's words file is then proved against that same netlist.
+MUTANT_DIR := $(CHECK_DIR)/mutants
+MUTANT_CASE_DIR := $(CHECK_DIR)/mutants_case
+EQUIVALENT_MUTANTS := mutant_saturation_bit33 mutant_base_bit10 mutant_slot_free_enable
+MUTANT_CASE := mutant_base_bit16
+MUTANT_WALL_S ?= 300
+MUTANT_LIBERTY := $(foreach lib,$(CHECK_LIBERTY),$(if $(findstring _LVT_TT_nldm_2,$(lib)),$(lib)))
+
+# Units
+MUTANT_UNIT.mutant_saturation_bit33 := column
+MUTANT_UNIT.mutant_base_bit10 := column
+MUTANT_UNIT.mutant_base_bit16 := column
+MUTANT_UNIT.mutant_slot_free_enable := sorter
+MUTANT_TOP.column := gob_column_stage
+MUTANT_TOP.sorter := gob_sorter_slot_view
+MUTANT_SOURCES.column := rtl/gob_clock_gate.v rtl/gob_column_stage.v
+MUTANT_SOURCES.sorter := rtl/gob_clock_gate.v rtl/gob_sorter.v tests/mutants/gob_sorter_slot_view.v
+
+# Claims
+# Synthesis joins register bits that are equal from reset on, such as the sign copies in
+# odd_imag_q[18:16], and the words file wires them to their twin. The saturation mutant is
+# equivalent only because of those copies, which keep each sum above -3 * 2^31. The slot mutant
+# loads slot_free_slot in other cycles than the original, so its registers stay free and the
+# proof starts from a reset of one cycle.
+MUTANT_ORIGINAL_CLAIM := "registers: paired"
+MUTANT_CLAIM.column := "registers: paired"
+MUTANT_CLAIM.sorter := "mode: reset" "reset: {reset: 1}" "reset_cycles: 1"
+MUTANT_CLAIM_TEXT.column := strict, registers paired
+MUTANT_CLAIM_TEXT.sorter := reset of one cycle, registers free
+
+# Arguments: unit, folder holding the rtl/ copy, output stem
+mutant_synthesis = gatesyn -e "set_thread_count $(CHECK_THREADS)" $(foreach lib,$(MUTANT_LIBERTY),"read_liberty $(lib)") \
+	"read_rtl -top $(MUTANT_TOP.$(1)) -undefined fixed $(patsubst rtl/%,$(2)/rtl/%,$(MUTANT_SOURCES.$(1)))" \
+	"set_reset_inputs reset" "set_register_policy keep" "set_design_rules -same_polarity" \
+	"synthesize -effort 0 -stages $(3)_stages -words $(3)_words.v" "write_netlist $(3).v" > $(3).log 2>&1
+
+# Arguments: proof folder, golden, netlist, stages, top, claim. The folder's result file gets the
+# exit status and the verdict of the report, or "unread".
+define mutant_proof
+rm -rf $(1) && mkdir -p $(1)/in && cp $(2) $(1)/in/golden.v && cp $(3) $(1)/in/netlist.v && cp -r $(4) $(1)/in/stages && \
+	{ \
+		echo "input_paths: ['in/golden.v', 'in/netlist.v']"; \
+		echo "verilog_design1_top: '$(5)'"; \
+		echo "verilog_design2_top: '$(5)'"; \
+		echo "liberty_files: [$$(for lib in $(MUTANT_LIBERTY); do printf "'%s', " $$(realpath $$lib); done | sed 's/, $$//')]"; \
+		echo "coarse_cells: words"; \
+		echo "golden_x: free"; \
+		echo "controls: plain"; \
+		echo "clock: clk"; \
+		printf '%s\n' $(6); \
+		echo "hints: ['in/stages']"; \
+		echo "report_json: 'report.json'"; \
+		echo "log_file: 'equivalence.log'"; \
+		echo "threads: $(CHECK_THREADS)"; \
+		echo "budget_wall_s: $(MUTANT_WALL_S)"; \
+	} > $(1)/job.yaml && \
+	(cd $$(realpath $(1)) && eqcheck --config job.yaml > run.log 2>&1); \
+	echo "$$? $$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' $(1)/report.json 2>/dev/null || echo unread)" > $(1)/result
+endef
+
+# Arguments: folder, unit
+define mutant_original
+@start=$$SECONDS; \
+	if $(call mutant_synthesis,$(2),$(1)/original,$(1)/original/$(2)); then \
+		$(call mutant_proof,$(1)/original/$(2)_proof,$(1)/original/$(2)_words.v,$(1)/original/$(2).v,$(1)/original/$(2)_stages,$(MUTANT_TOP.$(2)),$(MUTANT_ORIGINAL_CLAIM)); \
+	else \
+		echo "synthesis failed, see $(1)/original/$(2).log" > $(1)/original/$(2)_failure; \
+	fi; \
+	result="$$(cat $(1)/original/$(2)_proof/result 2>/dev/null)"; \
+	if [ "$$result" = "0 EQUIVALENT" ]; then \
+		echo "PASS netlist of $(MUTANT_TOP.$(2)) against its RTL: strict, registers paired ($$((SECONDS - start)) s)"; \
+	else \
+		echo "FAIL netlist of $(MUTANT_TOP.$(2)) against its RTL: $${result:-$$(cat $(1)/original/$(2)_failure)}, see $(1)/original"; \
+	fi
+endef
+
+# Arguments: folder, mutant. The mutant's line file holds its PASS or FAIL line.
+define mutant_one
+@mkdir -p $(1)/$(2) && cp -r rtl $(1)/$(2)/; \
+	unit=$(MUTANT_UNIT.$(2)); \
+	start=$$SECONDS; \
+	if [ -z "$$unit" ]; then \
+		line="FAIL $(2): no unit is named for it"; \
+	elif [ ! -f tests/cases/$(2).patch ]; then \
+		line="FAIL $(2): tests/cases/$(2).patch is missing"; \
+	elif ! patch -s -p1 -d $(1)/$(2) < tests/cases/$(2).patch > $(1)/$(2)/patch.log 2>&1; then \
+		line="FAIL $(2): tests/cases/$(2).patch does not apply to rtl/"; \
+	elif [ "$$(cat $(1)/original/$${unit}_proof/result 2>/dev/null)" != "0 EQUIVALENT" ]; then \
+		line="FAIL $(2): the netlist of $(MUTANT_TOP.$(MUTANT_UNIT.$(2))) is not proved against its RTL"; \
+	elif ! $(call mutant_synthesis,$(MUTANT_UNIT.$(2)),$(1)/$(2),$(1)/$(2)/$(MUTANT_UNIT.$(2))); then \
+		line="FAIL $(2): synthesis failed, see $(1)/$(2)/$${unit}.log"; \
+	else \
+		$(call mutant_proof,$(1)/$(2)/proof,$(1)/$(2)/$${unit}_words.v,$(1)/original/$${unit}.v,$(1)/original/$${unit}_stages,$(MUTANT_TOP.$(MUTANT_UNIT.$(2))),$(MUTANT_CLAIM.$(MUTANT_UNIT.$(2)))); \
+		result="$$(cat $(1)/$(2)/proof/result)"; \
+		if [ "$$result" = "0 EQUIVALENT" ]; then \
+			line="PASS $(2): $(MUTANT_CLAIM_TEXT.$(MUTANT_UNIT.$(2))) ($$((SECONDS - start)) s)"; \
+		else \
+			line="FAIL $(2): exit and verdict $$result, see $(1)/$(2)/proof/run.log"; \
+		fi; \
+	fi; \
+	echo "$$line" | tee $(1)/$(2)/line
+endef
+
+define mutant_newline
+
+
+endef
+
+# Arguments: folder, mutants
+define mutant_check
+@test -n "$(MUTANT_LIBERTY)" || { echo "FAIL: no typical LVT Liberty under $(PLATFORM_DIR)"; exit 1; }
+@rm -rf $(1) && mkdir -p $(1)/original && cp -r rtl $(1)/original/
+$(foreach unit,$(sort $(foreach mutant,$(2),$(MUTANT_UNIT.$(mutant)))),$(call mutant_original,$(1),$(unit))$(mutant_newline))
+$(foreach mutant,$(2),$(call mutant_one,$(1),$(mutant))$(mutant_newline))
+endef
+
+.PHONY: check-equivalent-mutants
+check-equivalent-mutants: $(MUTANT_LIBERTY)
+	$(call mutant_check,$(MUTANT_DIR),$(EQUIVALENT_MUTANTS))
+	@passed=$$(cat $(foreach mutant,$(EQUIVALENT_MUTANTS),$(MUTANT_DIR)/$(mutant)/line) 2>/dev/null | grep -c '^PASS'); \
+	failed=$$(($(words $(EQUIVALENT_MUTANTS)) - passed)); \
+	echo "check-equivalent-mutants: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# The same check must fail on a mutant that changes the rounded beam.
+.PHONY: check-equivalent-mutants-case
+check-equivalent-mutants-case: $(MUTANT_LIBERTY)
+	$(call mutant_check,$(MUTANT_CASE_DIR),$(MUTANT_CASE))
+	@if grep -q '^PASS' $(MUTANT_CASE_DIR)/$(MUTANT_CASE)/line; then \
+		echo "FAIL check-equivalent-mutants-case: the check passed $(MUTANT_CASE)"; exit 1; \
+	fi
+	@test "$$(cat $(MUTANT_CASE_DIR)/$(MUTANT_CASE)/proof/result 2>/dev/null)" = "1 NOT-EQUIVALENT" \
+		|| { echo "FAIL check-equivalent-mutants-case: no difference was shown in $(MUTANT_CASE)"; exit 1; }
+	@echo "PASS check-equivalent-mutants-case: the check fails on $(MUTANT_CASE), as it must"
