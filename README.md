@@ -30,7 +30,10 @@ What stays open or unchecked:
   test can catch them, because none changes an output: the first needs a sum below -3 x 2^31
   that the operand ranges never reach, the second changes only bits below those that the rounding
   reads, and the third loads the same slot number one cycle earlier, before anything reads it.
-  This rests on reasoning from the RTL, and no committed proof shows it.
+  `make check-equivalent-mutants` proves each equivalent to the original unit, with two limits:
+  the first proof rests on sign copies that synthesis joins as equal from reset on, and the third
+  is proved on a view of the sorter that shows the slot only as the scheduler reads it
+  (`tools/README.rst`). The sign-off command still counts all three as survivors.
 - The RTL match is not a full proof: 826 of 34,790 compare points rest on 20,000 random cycles.
 - DRC ran on 59 of the die's 294 windows, as the command draws them; 29,579 markers in ten rule
   classes that stock blocks also break are not judged. The macros have no layout in the kit, so
@@ -94,6 +97,7 @@ check-floorplan-case`, which must fail on a pin placed on the wrong edge).
 | `make signoff` | the flow to GDS, then the whole sign-off run |
 | `make check-power`, `check-gating`, `check-vt` | power ratios at TT, gated-flop share, SLVT share, utilization and the clock at the port registers |
 | `make check-scan-shift`, `check-xprop` | a shift through all 16 scan chains; a four-state run with no unknown control output after reset (`SCAN_NETLIST` and `XPROP_NETLIST` pick a netlist) |
+| `make check-equivalent-mutants` | proofs that the three mutants the mutation check leaves alive change no output |
 | `make check-*-case` | each of the project's own checks on its bad input, where it must fail |
 
 `build/` is best made a link to a folder outside the checkout. A stage reruns when the content of
