@@ -92,6 +92,12 @@ layout with ``--record``:
      - 229 ps, 46 ps, 32 ps
      - 224 ps, 59 ps, 41 ps
 
+A ``make signoff`` from a clean checkout of commit 3622702 rebuilt every stage with the same
+flow figures (setup +1.1 ps and hold +7.6 ps by the router's timer, 8,035 hold buffers) and gave
+SIGNOFF PASS with 29 checks, the record within its 2% among them. The own checks passed on its
+final netlist: scan shift through all 16 chains, no unknown control output after reset, idle power
+6.4% and a third of groups 41.2% of full load, 97.8% of flops gated, 19.4% SLVT.
+
 Four flops changed the placement enough to give another clock tree. Its spread at FF after the
 tree step was 120 to 203 ps, where the run at freeze had 118 to 174 ps, and hold repair added
 about 2,000 more buffers. The late end of the tree is at ``u_ring.command_select[0]``. In the

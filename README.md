@@ -17,7 +17,9 @@ doc-picture`).
 **Signed off.** The whole sign-off run with `--record` on the layout of commit 2e15fa9 gave
 **SIGNOFF PASS** (28 checks passed, none pending), and the project's own checks of the targets that
 the command does not measure all passed on the same final netlist. The figures below come from
-that run. The RTL was frozen at commit 05e93eb and has changed once since, when the reset
+that run. `make signoff` from a clean checkout of commit 3622702 then rebuilt every stage to GDS
+with the same figures and gave SIGNOFF PASS with 29 checks, the record among them, and the own
+checks passed again. The RTL was frozen at commit 05e93eb and has changed once since, when the reset
 synchronizers gained two plain flops so that a reset asserts at a clock edge (`runs/`, record
 Reset assertion at a clock edge). The outline is fixed at core 202.824 by 135.540 um and die
 207.144 by 139.860 um (52.0% starting utilization).
