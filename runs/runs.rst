@@ -117,6 +117,16 @@ One row for each run that decided something. Timing is in ps: setup at SS in fun
      - 0
      - 60,309 cells, 9,168 um2, 57.6%
      - Reset assertion at a clock edge
+   * - clean rebuild, make signoff
+     - 3622702
+     - sign-off, own checks
+     - +47.3
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 60,309 cells, 9,168 um2, 57.6%
+     - Reset assertion at a clock edge
 
 The router's own timer read setup about 50 ps worse than sign-off on the routed layouts, and hold
 within about 1 ps.
