@@ -151,3 +151,45 @@ check-xprop-case:
 	@grep -q '^m_index_tvalid unknown in' $(XPROP_CASE_DIR)/simulation.log \
 		|| { echo "FAIL check-xprop-case: m_index_tvalid was never unknown"; exit 1; }
 	@echo "PASS check-xprop-case: the check fails without the reset of index_valid, as it must"
+
+# Top-level testbench at LANES = 8
+# Every run but the workload, whose rate of 66.0 subcarriers per us needs
+# 16 lanes. The bench's runs and their plusargs come from design.json, and
+# a second top sets the parameter, since the bench itself may not.
+LANES8_DIR := $(SIM_CHECK_DIR)/lanes8
+LANES8_CASE_DIR := $(SIM_CHECK_DIR)/lanes8_case
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(arguments.replace(" ", ",") for arguments in json.load(open("design.json"))["bench"]["plusargs"]))')
+LANES8_RUNS := $(filter-out +test=workload,$(BENCH_RUNS))
+LANES8_SOURCES := sim/ICGx1_ASAP7_75t_L.v sim/AO22x1_ASAP7_75t_L.v $(SIM_MACRO_MODELS) $(SIM_RTL) $(BENCH_FILES) \
+	tests/lanes8/lanes8_setting.v
+
+# Arguments: plusargs with commas, log. True only when the simulator exits 0
+# and the bench prints its pass line.
+lanes8_run = { $(SIM) --top orpiment_gob_tb --top lanes8_setting $(LANES8_SOURCES) $$(echo $(1) | tr ',' ' ') > $(2) 2>&1; status=$$?; test $$status -eq 0 && grep -q '^BENCH PASS' $(2); }
+
+.PHONY: check-lanes8
+check-lanes8: $(LANES8_SOURCES)
+	@rm -rf $(LANES8_DIR) && mkdir -p $(LANES8_DIR)
+	@test -n "$(LANES8_RUNS)" || { echo "FAIL check-lanes8: no runs in design.json"; exit 1; }
+	@failed=0; \
+	for run in $(LANES8_RUNS); do \
+		log=$(LANES8_DIR)/$$(echo $$run | tr -d '+=' | tr ',' '_').log; \
+		if $(call lanes8_run,$$run,$$log); then \
+			echo "PASS $$run at LANES = 8"; \
+		else \
+			echo "FAIL $$run at LANES = 8, see $$log"; failed=$$((failed + 1)); \
+		fi; \
+	done; \
+	test $$failed -eq 0
+
+# The workload run must fail at LANES = 8, on its rate or its time limit.
+.PHONY: check-lanes8-case
+check-lanes8-case: $(LANES8_SOURCES)
+	@rm -rf $(LANES8_CASE_DIR) && mkdir -p $(LANES8_CASE_DIR)
+	@if $(call lanes8_run,+test=workload,$(LANES8_CASE_DIR)/workload.log); then \
+		echo "FAIL check-lanes8-case: the workload run passed at LANES = 8"; exit 1; \
+	fi
+	@grep -qE '^ERROR .*(workload rate|watchdog)' $(LANES8_CASE_DIR)/workload.log \
+		|| { echo "FAIL check-lanes8-case: the workload run failed for another reason, see $(LANES8_CASE_DIR)/workload.log"; exit 1; }
+	@echo "PASS check-lanes8-case: the workload run fails at LANES = 8, as it must"
