@@ -45,8 +45,8 @@ What stays open or unchecked:
 - Hold at FF has 6.5 ps of margin, and the partial-load power ratio 4 points. The last flow
   placed about 2,000 more hold buffers than the one at RTL freeze (8,035 against 6,024), after a
   clock tree with a wider spread at FF; the cause was not looked into further.
-- LANES = 8 elaborates and passes the unit benches, but the top-level testbench runs only at 16,
-  the signed-off setting.
+- LANES = 8 is not signed off. Its top-level testbench runs (`make check-lanes8`) pass all but
+  the workload run, which misses the throughput goal at half the lanes, as expected.
 - The locked limits plan 104,000 cells, twice the statement of work's estimate of about 52,000
   (row `lock/cells` in `signoff/pending`).
 
@@ -99,6 +99,7 @@ check-floorplan-case`, which must fail on a pin placed on the wrong edge).
 | `make signoff` | the flow to GDS, then the whole sign-off run |
 | `make check-power`, `check-gating`, `check-vt` | power ratios at TT, gated-flop share, SLVT share, utilization and the clock at the port registers |
 | `make check-scan-shift`, `check-xprop` | a shift through all 16 scan chains; a four-state run with no unknown control output after reset (`SCAN_NETLIST` and `XPROP_NETLIST` pick a netlist) |
+| `make check-lanes8` | every top-level testbench run but the workload at LANES = 8 |
 | `make check-equivalent-mutants` | proofs that the three mutants the mutation check leaves alive change no output |
 | `make check-*-case` | each of the project's own checks on its bad input, where it must fail |
 
