@@ -46,7 +46,7 @@ What stays open or unchecked:
   placed about 2,000 more hold buffers than the one at RTL freeze (8,035 against 6,024), after a
   clock tree with a wider spread at FF; the cause was not looked into further.
 - LANES = 8 is not signed off. Its top-level testbench runs (`make check-lanes8`) pass all but
-  the workload run, which misses the throughput goal at half the lanes, as expected.
+  the workload run, which at half the lanes runs past its time limit, since the rate halves.
 - The locked limits plan 104,000 cells, twice the statement of work's estimate of about 52,000
   (row `lock/cells` in `signoff/pending`).
 
