@@ -24,7 +24,7 @@ synchronizers gained two plain flops so that a reset asserts at a clock edge (`r
 Reset assertion at a clock edge). The outline is fixed at core 202.824 by 135.540 um and die
 207.144 by 139.860 um (52.0% starting utilization). Every row of the design review
 (`doc/design_review.rst`), including the five cases S1 to S5 of a second reading of the plan,
-names the test or run that covers it, and those tests pass.
+names the test or run that covers it, and every testbench run among them passes.
 
 What stays open or unchecked:
 
