@@ -52,3 +52,7 @@ output_ns = [0.0, 4.0]
 [[goal]]
 figure = "bench_subcarriers_per_us"
 min = 66.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 28972

@@ -1,10 +1,14 @@
 include = "signoff/orpiment_gob.limits.toml"
 design = "design.json"
 
+# The flow's build folder; a trial layout elsewhere is judged with -D flow=FOLDER
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "$flow/synth.v"
+def = "$flow/final.def"
+gds = "$flow/final.gds"
 
 # Modes and corners
 [[mode]]
