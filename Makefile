@@ -109,7 +109,7 @@ $(FLOW_DIR)/final.png: $(FLOW_DIR)/final.def FORCE
 	$(call stage,$@,$< flow/picture.tcl $(SETTINGS),FLOW_PICTURE=final $(call picture_command,flow/picture.tcl))
 
 # Targets
-.PHONY: all synth floorplan macros pins pdn reserve scan place picture cts route final gds picture-final doc-picture signoff own-checks ci-flow clean
+.PHONY: all synth floorplan macros pins pdn reserve scan place picture cts route final gds picture-final doc-picture doc-units-picture signoff own-checks ci-flow clean
 all: gds picture picture-final
 synth: $(FLOW_DIR)/synth.v
 floorplan: $(FLOW_DIR)/scan.odb
@@ -129,6 +129,11 @@ picture-final: $(FLOW_DIR)/final.png
 # The README's picture, committed with the figures of the run that drew it
 doc-picture: $(FLOW_DIR)/final.def
 	FLOW_PICTURE=final FLOW_PICTURE_RESOLUTION=0.45 FLOW_PICTURE_OUTPUT=doc/layout.png $(call picture_command,flow/picture.tcl)
+
+# The specification's picture of the placed units
+PICTURE_PYTHON := $(or $(PYTHON_EXE),python3)
+doc-units-picture: $(FLOW_DIR)/placed.def
+	$(PICTURE_PYTHON) flow/units_picture.py $< doc/units.png
 
 # Sign-off reads the synthesized netlist, the final DEF and the GDS, and
 # runs for about 20 minutes. Its report is in build/signoff.

@@ -1023,6 +1023,92 @@ The IQ input stream is on the west edge, where the FFT abuts, below the ring mac
 index streams are on the east edge, where the fronthaul packer sits across a channel. APB, the
 clocks, the resets, the mode pins and the scan ports are on the south edge.
 
+Placed units
+------------
+
+.. figure:: units.png
+   :alt: Placed layout with every unit in its own colour
+
+   Placed layout of commit da0783b, from the placement stage of the flow, with every unit in
+   its own colour. Macros are hatched in the colour of their unit and outlined in black, the
+   black marks on the die edge are pins, and north is up.
+
+The picture follows the plan above. The IQ pins on the west edge feed the IQ input, whose buffer A
+lies among the row stage's cells in the south-west. The ring's registers fill the two pin
+channels of the ring macros and the strip below them, and the row stage runs east along the
+south half into the column stage in the middle of the block. The power unit sits north of the
+column stage, below the accumulator banks on the north edge, and the sorter takes the north-east
+corner. The gather fills the east side below the sorter and drives the output pins on the east
+edge. The register block and the scheduler sit on the south edge beside the APB pins.
+
+Synthesis keeps the instance name of a unit (``u_row_stage`` and so on) only on its registers,
+clock gates, tie cells and macros, so 11,469 of the 50,841 standard cells carry it. Every other
+cell is coloured with the unit of most of the cells it drives, working back from the registers. A
+cell that drives none of them, such as an output buffer, takes the unit of the cells that drive
+it. Logic between two units is therefore counted with the unit it feeds, and the counts below are
+estimates. The 27 cells left grey are a tie cell and the buffers that carry it to the constant
+bits [127:102] of the index stream. Tap cells are not drawn.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 34 18 20
+
+   * - Unit
+     - Instances
+     - Standard cells
+     - Cell area (um\ :sup:`2`)
+   * - IQ input
+     - ``u_iq_input``
+     - 1,840
+     - 498.7
+   * - Ring
+     - ``u_ring``
+     - 2,786
+     - 687.1
+   * - Scheduler
+     - ``u_scheduler``
+     - 573
+     - 106.5
+   * - Row stage
+     - ``u_row_stage``
+     - 12,018
+     - 1,602.8
+   * - Column stage
+     - ``u_column_stage``
+     - 9,714
+     - 1,400.7
+   * - Power unit
+     - ``u_power``
+     - 4,776
+     - 723.8
+   * - Accumulator
+     - ``u_accumulator``
+     - 3,247
+     - 538.8
+   * - Sorter
+     - ``u_sorter``
+     - 4,133
+     - 708.2
+   * - Gather
+     - ``u_gather``
+     - 11,133
+     - 1,897.1
+   * - Registers
+     - ``u_apb_regs``, ``u_config_sync``
+     - 567
+     - 82.5
+   * - Reset synchronizers
+     - ``u_core_reset``, ``u_apb_reset``
+     - 27
+     - 3.8
+   * - Not assigned
+     -
+     - 27
+     - 1.9
+
+The picture is drawn from the placed DEF by ``make doc-units-picture``, which also prints the
+table. It shows the placement stage only, and no such picture was drawn of the routed layout.
+
 Routing layers
 --------------
 
