@@ -109,7 +109,7 @@ $(FLOW_DIR)/final.png: $(FLOW_DIR)/final.def FORCE
 	$(call stage,$@,$< flow/picture.tcl $(SETTINGS),FLOW_PICTURE=final $(call picture_command,flow/picture.tcl))
 
 # Targets
-.PHONY: all synth floorplan macros pins pdn reserve scan place picture cts route final gds picture-final doc-picture doc-units-picture signoff own-checks ci-flow clean
+.PHONY: all synth floorplan macros pins pdn reserve scan place picture cts route final gds picture-final doc-picture doc-units-picture signoff own-checks ci-flow clean views
 all: gds picture picture-final
 synth: $(FLOW_DIR)/synth.v
 floorplan: $(FLOW_DIR)/scan.odb
@@ -135,9 +135,11 @@ PICTURE_PYTHON := $(or $(PYTHON_EXE),python3)
 doc-units-picture: $(FLOW_DIR)/placed.def
 	$(PICTURE_PYTHON) flow/units_picture.py $< doc/units.png
 
-# Sign-off reads the synthesized netlist, the final DEF and the GDS, and
-# runs for about 20 minutes. Its report is in build/signoff.
+# Sign-off reads the synthesized netlist, the final DEF and the GDS, holds
+# the committed views to those that make views builds, and runs for about
+# 30 minutes. Its report is in build/signoff.
 signoff: $(FLOW_DIR)/final.gds
+	$(MAKE) views
 	signoff run signoff/orpiment_gob.toml
 	$(MAKE) own-checks
 
@@ -148,6 +150,7 @@ own-checks: $(FLOW_DIR)/final.gds
 	$(MAKE) check-xprop
 	$(MAKE) check-xprop XPROP_NETLIST=$(FLOW_DIR)/final.v
 	$(MAKE) check-power check-gating check-vt
+	$(MAKE) check-view-timing check-view-lef
 
 # CI runs the flow through placement, which leaves the placed DEF for the
 # early sign-off and the synthesized netlist for equivalence.
@@ -156,3 +159,96 @@ ci-flow: $(FLOW_DIR)/placed.def
 
 clean:
 	rm -rf $(FLOW_DIR)
+
+# Hand-off views
+# The views are made from the final database as it stands. The flow's
+# targets are no prerequisites here, because in a copied build folder
+# they would run every stage again.
+VIEWS_DIR := $(FLOW_DIR)/views
+VIEW_TOP := $(call design_field,top)
+VIEW_CORNERS := ss ff
+VIEW_FILES := $(VIEWS_DIR)/$(VIEW_TOP).lef $(VIEWS_DIR)/$(VIEW_TOP).gds \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(VIEW_TOP)_$(corner).spef) \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(VIEW_TOP)_$(corner).lib)
+VIEW_CHECK_DIR := $(FLOW_DIR)/view_checks
+
+define view_source
+	@test -f $(FLOW_DIR)/$(1) || { echo "FAIL: $(FLOW_DIR)/$(1) is missing, run the flow first"; exit 1; }
+endef
+
+$(VIEWS_DIR)/$(VIEW_TOP).lef: FORCE
+	$(call view_source,final.odb)
+	$(call stage,$@,$(FLOW_DIR)/final.odb flow/views.tcl $(SETTINGS),FLOW_VIEWS_DIR=$(VIEWS_DIR) $(call layout_command,flow/views.tcl))
+
+# The final stage's extraction serves both corners, since the kit's rules
+# hold a single model.
+$(VIEWS_DIR)/$(VIEW_TOP)_%.spef: FORCE
+	$(call view_source,final.spef)
+	@mkdir -p $(@D)
+	cp $(FLOW_DIR)/final.spef $@
+
+# Each corner's session also writes the integration constraints beside
+# the Liberty.
+$(VIEWS_DIR)/$(VIEW_TOP)_%.lib: $(VIEWS_DIR)/$(VIEW_TOP)_%.spef FORCE
+	$(call view_source,final.odb)
+	$(call stage,$@,$(FLOW_DIR)/final.odb $< flow/timing_view.tcl $(SDC_FILES) $(SETTINGS) $(TOOL_FILES),FLOW_SDC=$(FUNC_SDC) FLOW_VIEWS_DIR=$(VIEWS_DIR) FLOW_VIEW_CORNER=$* $(call layout_command,flow/timing_view.tcl))
+
+$(VIEWS_DIR)/$(VIEW_TOP).gds: FORCE
+	$(call view_source,final.gds)
+	@mkdir -p $(@D)
+	cp $(FLOW_DIR)/final.gds $@
+
+views: $(VIEW_FILES)
+
+# The abstract and the Liberty files are committed under views/, and
+# sign-off compares them with a fresh build.
+.PHONY: copy-views check-view-timing check-view-timing-case check-view-lef check-view-lef-case
+copy-views: views
+	@mkdir -p views
+	cp $(VIEWS_DIR)/$(VIEW_TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(VIEW_TOP)_$(corner).lib) views/
+
+# Ports timed by each Liberty against the routed block at its corner
+check-view-timing: views
+	python3 scripts/check_view_timing.py --views $(VIEWS_DIR) --top $(VIEW_TOP) --corners $(VIEW_CORNERS) \
+		--work $(VIEW_CHECK_DIR)/timing
+
+# The same check must fail on a slow-corner Liberty whose setup arcs on
+# s_iq_tvalid were made 10 ps shorter.
+VIEW_TIMING_CASE_DIR := $(VIEW_CHECK_DIR)/timing_case
+
+check-view-timing-case: views
+	@mkdir -p $(VIEW_TIMING_CASE_DIR)
+	python3 tests/cases/view_changed_arc.py $(VIEWS_DIR)/$(VIEW_TOP)_ss.lib s_iq_tvalid -10 $(VIEW_TIMING_CASE_DIR)/changed_ss.lib
+	@if python3 scripts/check_view_timing.py --views $(VIEWS_DIR) --top $(VIEW_TOP) --corners ss \
+			--liberty ss=$(VIEW_TIMING_CASE_DIR)/changed_ss.lib --work $(VIEW_TIMING_CASE_DIR) > $(VIEW_TIMING_CASE_DIR)/check.log 2>&1; then \
+		echo "FAIL check-view-timing-case: the check passed the changed Liberty"; exit 1; \
+	fi
+	@grep '^FAIL ss: s_iq_tvalid setup slack differs by +' $(VIEW_TIMING_CASE_DIR)/check.log \
+		|| { echo "FAIL check-view-timing-case: no setup difference on s_iq_tvalid, see $(VIEW_TIMING_CASE_DIR)/check.log"; exit 1; }
+	@echo "PASS check-view-timing-case: the check fails on the changed arc, as it must"
+
+# Pins, outline and obstructions of the abstract against the final DEF
+VIEW_TECH_LEF := $(firstword $(CELL_LEF))
+
+check-view-lef: views
+	python3 scripts/check_view_lef.py --lef $(VIEWS_DIR)/$(VIEW_TOP).lef --def $(FLOW_DIR)/final.def --tech-lef $(VIEW_TECH_LEF)
+
+# The same check must fail on an abstract with a moved pin and on one
+# that obstructs a reserved track.
+VIEW_LEF_CASE_DIR := $(VIEW_CHECK_DIR)/lef_case
+
+check-view-lef-case: views
+	@mkdir -p $(VIEW_LEF_CASE_DIR)
+	python3 tests/cases/view_lef_faults.py $(VIEWS_DIR)/$(VIEW_TOP).lef $(VIEW_LEF_CASE_DIR)
+	@for fault in moved_pin blocked_track; do \
+		if python3 scripts/check_view_lef.py --lef $(VIEW_LEF_CASE_DIR)/$$fault.lef --def $(FLOW_DIR)/final.def \
+				--tech-lef $(VIEW_TECH_LEF) > $(VIEW_LEF_CASE_DIR)/$$fault.log 2>&1; then \
+			echo "FAIL check-view-lef-case: the check passed $$fault.lef"; exit 1; \
+		fi; \
+		grep '^FAIL' $(VIEW_LEF_CASE_DIR)/$$fault.log; \
+	done
+	@grep -q '^FAIL pins: s_iq_tvalid ' $(VIEW_LEF_CASE_DIR)/moved_pin.log \
+		|| { echo "FAIL check-view-lef-case: the moved pin was not named"; exit 1; }
+	@grep -q '^FAIL reserved tracks: the LEF obstructs' $(VIEW_LEF_CASE_DIR)/blocked_track.log \
+		|| { echo "FAIL check-view-lef-case: the obstructed track was not named"; exit 1; }
+	@echo "PASS check-view-lef-case: the check fails on the moved pin and on the obstructed track, as it must"

@@ -65,6 +65,15 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
+# Hand-off views, committed and built again by make views
+[[rebuilt]]
+committed = "views/orpiment_gob.lef"
+built = "$flow/views/orpiment_gob.lef"
+
+[[rebuilt]]
+committed = "views/orpiment_gob_*.lib"
+built = "$flow/views/orpiment_gob_*.lib"
+
 # Macros and scan
 [[macro]]
 name = "fakeram_256x128"

@@ -1,0 +1,464 @@
+========================
+Orpiment-GOB integration
+========================
+
+Orpiment-GOB is handed over as one hard ASAP7 macro, ``orpiment_gob``, with a LEF abstract, a
+GDS, Liberty models at SS and FF, the routed netlist, parasitics and integration constraints. It
+takes antenna IQ from the front-end FFT on its west edge and sends beams and beam indices to the
+fronthaul packer on its east edge. The register port, the clocks, the resets and the test ports
+are on the south edge. What the ports carry is described in the document Orpiment-GOB interface.
+These notes give what the team that places the block needs, and what each view rests on.
+
+Every figure below comes from the views that ``make views`` made from the final layout of commit
+da0783b, in a copy of that commit's build folder, unless its table names another run. The tables
+are kept so that they can be refreshed from the next final run.
+
+
+Placement
+=========
+
+The block is a rectangle with its origin at its south-west corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Outline (die)
+     - 207.144 x 139.860 um
+   * - Core inside the outline
+     - 202.824 x 135.540 um, 2.16 um from each edge
+   * - Orientation
+     - R0 only
+   * - Origin grid
+     - x a multiple of 0.192 um, y a multiple of 0.048 um
+   * - Halo
+     - none
+
+Only R0 is allowed. A mirror about either axis would move the register and test pins off the
+south edge or the IQ pins off the west edge, and a mirror that flips x would also take the
+reserved M7 tracks off the top level's M7 grid. The origin grid keeps the top level's M4, M5 and M7 tracks on
+the block's own, so that the pins and the reserved tracks lie on the top level's tracks. This
+assumes that the top level starts its tracks at the same offsets as the block (M4 and M5 at
+0.012 um, M7 at 0.016 um).
+
+The block needs no halo of its own. Its cell rows stop 2.16 um inside the outline, and the
+abstract closes M1 to M6 over the whole outline. The FFT abuts the west edge, so its output pins
+must face the block's IQ pins on M4, at the positions in the LEF, and the two are then joined by
+short straight wires. On the other edges the top level needs only the room to route to the pins,
+and the packer sits across a channel from the east edge.
+
+
+Pins
+====
+
+Every signal pin is a minimum-size rectangle on the outline (0.084 x 0.024 um on M4, 0.024 x
+0.084 um on M5). The exact positions are in the LEF. Budgets count from the mean clock arrival at
+the block's registers, as in the document Orpiment-GOB interface, section Port timing, and every
+input is driven by BUFx2_ASAP7_75t_L.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 9 7 17 20 17
+
+   * - Ports
+     - Edge
+     - Layer
+     - Span (um)
+     - Budget, functional mode
+     - Output load
+   * - ``s_iq_tdata``, ``s_iq_tvalid``, ``s_iq_tlast``, ``s_iq_tuser``
+     - west
+     - M4
+     - y 21.516 to 51.660
+     - input 380 ps on ``clk``
+     -
+   * - ``s_iq_tready``
+     - west
+     - M4
+     - y 20.460
+     - output 380 ps on ``clk``
+     - 4 fF
+   * - ``m_beam_tready``, ``m_index_tready``
+     - east
+     - M4
+     - y 20.364 and 21.036
+     - input 420 ps on ``clk``
+     -
+   * - ``m_beam_*``, ``m_index_*`` outputs
+     - east
+     - M4
+     - y 5.100 to 81.324
+     - output 420 ps on ``clk``
+     - 10 fF
+   * - ``apb_*`` inputs
+     - south
+     - M5
+     - x 5.100 to 109.260
+     - input 4 ns on ``pclk``
+     -
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - south
+     - M5
+     - x 101.292 to 110.988
+     - output 4 ns on ``pclk``
+     - 4 fF
+   * - ``clk``, ``pclk``
+     - south
+     - M5
+     - x 121.356 and 106.860
+     - clocks
+     -
+   * - ``rst_n``, ``presetn``
+     - south
+     - M5
+     - x 128.748 and 127.884
+     - asynchronous, one period of their own clock from the pin
+     -
+   * - ``scan_en``, ``test_mode``, ``scan_in``
+     - south
+     - M5
+     - x 5.292 to 201.804
+     - shift mode only, input 4 ns
+     -
+   * - ``scan_out``
+     - south
+     - M5
+     - x 197.868 to 199.692
+     - shift mode only, output 4 ns
+     - 4 fF
+
+The pin counts are 132 on the west edge, 262 on the east edge and 119 on the south edge. An input
+pin presents 0.7 to 1.3 fF in the SS model. The unused address bits ``apb_paddr[1:0]`` have pins
+but nothing behind them. The register read path from ``apb_paddr`` to ``apb_prdata`` is
+combinational and uses about 320 ps of the 2 ns that the two 4 ns budgets leave it at SS.
+
+
+Reserved M7 tracks
+==================
+
+Every third M7 track of the block, starting with the track at x = 0.016 um, is left to the top
+level's fronthaul buses across the whole height of the block. That is 1,079 of the block's 3,237
+tracks, at a pitch of 0.192 um. The block's own signals use the other two tracks of each three,
+and its M7 supply straps also stand on those. A reserved track is closed only where a supply via
+stack of the block lands on it.
+
+In the abstract, M7 is closed over the whole block except a channel around each reserved track.
+Each channel reaches to the edges of the block's wires on the two neighbouring tracks, so a
+minimum-width wire on the reserved track keeps the layer's spacing to them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Reserved tracks
+     - 1,079, x = 0.016 + 0.192 k um
+   * - Open channel around each
+     - 0.096 um wide, centred on the track
+   * - Share of the reserved length left open
+     - 99.99%
+   * - Tracks closed for a stretch by a supply stack
+     - 2
+
+
+Supply
+======
+
+The block has one supply, VDD, and one ground, VSS. Its pins are the M9 straps of its grid, 0.8
+um wide and running north-south over the full height, one of each net every 4.992 um. The top
+level connects its supply from above on M9 and must cover every strap, since the block's own drop
+was computed with every strap held at the supply. M8 carries the block's mesh, 1.6 um wide
+east-west straps every 10 um, and stands in the abstract as obstructions, together with the M8
+landing of every via. M7 and below are closed, as above.
+
+The static drop limit is 3% on each rail, and it is the block's share of the chip's drop budget.
+The drops of the block and of the top level's grid add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Source
+   * - Limit on each rail
+     - 3% of the supply
+     - specification
+   * - Drop inside the block
+     - 1.79% (12.6 mV)
+     - whole sign-off run of commit 2e15fa9, figure ir, recorded in the run table
+   * - Left of the block's share
+     - 1.21% (about 8.5 mV)
+     - the two rows above
+
+The block's drop is an estimate. The macros have no power model of their own, so sign-off takes
+3 mW for each ring macro and 2 mW for each accumulator bank, and the standard cells are fed with
+the testbench's workload activity.
+
+
+Clocks
+======
+
+``clk`` runs at 941 ps and ``pclk`` at 10 ns in functional mode, and both at 10 ns in shift mode.
+The two are asynchronous. ``pclk`` must not run slower than 50 MHz (see the document Orpiment-GOB
+interface, section Port timing).
+
+The block's clock trees start at its clock pins. The table gives the insertion delay from each
+pin to the block's registers and macro clock pins, without derates, and the mean arrival at the
+registers with the 5% derates, which is where the port budgets count from.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Insertion, least
+     - Insertion, most
+     - Mean arrival
+   * - ``clk``
+     - SS
+     - 180.1 ps
+     - 259.1 ps
+     - 210.3 ps
+   * - ``clk``
+     - FF
+     - 114.2 ps
+     - 173.6 ps
+     - 130.7 ps
+   * - ``pclk``
+     - SS
+     - 41.0 ps
+     - 55.6 ps
+     - 49.7 ps
+   * - ``pclk``
+     - FF
+     - 25.6 ps
+     - 33.4 ps
+     - 29.8 ps
+
+The top level balances its tree against the block's mean arrival. The registers of the FFT and
+the packer that talk to the block should be clocked about 210 ps (SS) after the edge reaches the
+block's ``clk`` pin, or the port budgets lose the difference. The Liberty models give the
+insertion as clock tree path arcs on ``clk`` and ``pclk``, which a tree builder that reads them
+can balance against directly. Inside the block, sign-off read a register skew of 59 ps, and a
+skew of 11 ps among the registers on port paths in functional mode (whole sign-off run of commit
+2e15fa9).
+
+
+Constraints
+-----------
+
+The integration constraints (``orpiment_gob_ss.sdc`` and ``orpiment_gob_ff.sdc``) hold the
+functional mode at one corner each, with every value written out, so that they read in any timer
+without other files. The port delays include the mean arrival of their corner, given in each
+file's header. An input delay adds it to the budget, and an output delay subtracts it. The mean
+arrivals were taken with the clock pins undriven, as for the models. The block's own
+constraints drive the clock pins through BUFx2_ASAP7_75t_L, and with that driver sign-off read a
+mean of 224 ps at SS (whole sign-off run of commit 2e15fa9).
+
+The exceptions and case analysis come from the block's own constraints, for these reasons:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Constraint
+     - Reason
+   * - ``scan_en``, ``test_mode`` and ``scan_in`` at 0
+     - Functional mode. Every flop takes D, every clock gate follows its enable, and the reset
+       synchronizers stay in the reset paths.
+   * - ``set_max_delay -ignore_clock_latency`` of 941 ps from ``rst_n``, 10 ns from ``presetn``
+     - Both resets are asynchronous and go through their own synchronizers, so each is bounded
+       to one period of its clock instead of being timed against an edge.
+   * - ``set_max_delay -ignore_clock_latency`` of 941 ps between ``clk`` and ``pclk``
+     - Every crossing ends on a two-flop synchronizer or comes from a register that stays still
+       while its handshake request is open.
+   * - ``set_false_path -hold`` from the resets and between the two clocks
+     - No clock relation exists there. The synchronizers and the handshakes cover hold.
+   * - Derates of 0.90 and 1.10 on the two macro masters
+     - The macros have a typical view only, so they get 10% where the cells get 5%.
+
+
+Resets
+======
+
+``rst_n`` resets the core and ``presetn`` the register block. Each goes through its own
+synchronizer, asserts at the second rising edge of its clock after the pin falls and releases at
+the fourth after the pin rises. The clock must run while a reset asserts and releases. At power-up
+``presetn`` must be held low for at least two ``pclk`` periods, and software applies the
+configuration after every core reset. The two resets may come in any order. The document
+Orpiment-GOB interface, section Resets, gives what each reset does alone.
+
+In shift mode ``test_mode`` bypasses both synchronizers, and the tester holds the reset pins still
+while it shifts.
+
+
+Scan and test
+=============
+
+Every flop is a scan flop except the twelve flops of the reset and data synchronizers. Each clock
+domain shifts its own chains, so no chain crosses between ``clk`` and ``pclk``. In shift mode
+``scan_en`` and ``test_mode`` are 1 and both clocks run at 100 MHz. The scan ports have 4 ns of
+the 10 ns shift period each way, against either clock. SDFHx1 has an inverted output only, and
+chain 15 has an odd count of inversions, so it shifts its data out inverted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Ports
+     - Clock
+     - Flops per chain
+     - Inverting
+   * - 0 to 13
+     - ``scan_in[13:0]``, ``scan_out[13:0]``
+     - ``clk``
+     - 736
+     - no
+   * - 14
+     - ``scan_in[14]``, ``scan_out[14]``
+     - ``clk``
+     - 726
+     - no
+   * - 15
+     - ``scan_in[15]``, ``scan_out[15]``
+     - ``pclk``
+     - 75
+     - yes
+
+The chain table was traced from the routed netlist of commit da0783b. The chains hold 11,105 flops
+in all.
+
+
+Views
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Content
+   * - ``orpiment_gob.lef``
+     - Abstract: outline, signal pins, supply pins on M9, obstructions on M1 to M8 with the
+       reserved M7 channels left open. Committed under ``views/``.
+   * - ``orpiment_gob.gds``
+     - Layout of the block. The ring and accumulator macros have no layout in the kit, so their
+       cells are empty.
+   * - ``orpiment_gob_ss.lib``, ``orpiment_gob_ff.lib``
+     - Timing models at SS (0.63 V, 100 C) and FF. Committed under ``views/``.
+   * - ``orpiment_gob_ss.sdc``, ``orpiment_gob_ff.sdc``
+     - Integration constraints of the functional mode at each corner.
+   * - ``orpiment_gob.v``
+     - Routed netlist without physical-only cells (fillers and taps) or supply connections.
+   * - ``orpiment_gob_physical.v``
+     - Routed netlist with every cell and the supply connections.
+   * - ``orpiment_gob_ss.spef``, ``orpiment_gob_ff.spef``
+     - Parasitics of the final stage's extraction.
+
+The views come from the routed and filled database, so the clock insertion in the models is the
+routed block's. Each Liberty model was written in a session that had its own corner alone loaded, so that the
+fast model does not take the slow clock-to-output times. The clock pins had no driving cell in
+that session, so the arcs start at the pins and carry no driver's delay. The early delays of each
+arc stand in a second timing group marked ``sdf_cond : "1'b1"``. A timer that reads both groups
+takes the later for setup and the earlier for hold, which is what they are meant for.
+
+
+Checks of the views
+-------------------
+
+``make check-view-timing`` times the ports of the block from each Liberty model, in a wrapper
+with the integration constraints, and compares every port's setup and hold slack and the clock
+insertion with the routed block's own timing on its parasitics. ``make check-view-lef`` holds the
+abstract's outline, pins (names, directions, edges, layers and positions) and reserved tracks to
+the final DEF, and checks that M1 to M7 are closed everywhere else. Each has a case target
+(``check-view-timing-case``, ``check-view-lef-case``) that shows it failing on a bad view.
+
+A model may read at most 1 ps better and at most 15 ps worse than the block. A model that reads
+better could hide a miss at the top level, and interpolation in its tables explains no more than a
+few tenths of a picosecond. The worse side is wider because of the combinational arcs, as
+described below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - SS setup
+     - SS hold
+     - FF setup
+     - FF hold
+   * - West inputs and output
+     - -4.4
+     - +0.2
+     - -0.6
+     - +0.1
+   * - East inputs
+     - -0.4
+     - -6.3
+     - -7.2
+     - -2.9
+   * - East outputs
+     - -0.5
+     - -0.2
+     - -0.2
+     - -0.1
+   * - APB inputs
+     - -10.7
+     - -3.6
+     - -4.9
+     - -2.4
+   * - APB outputs
+     - -10.7
+     - -12.7
+     - -4.9
+     - -10.3
+   * - Test ports (no paths in functional mode)
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+   * - Clock insertion, ``clk`` and ``pclk``
+     - 0.0
+     - -0.3
+     - 0.0
+     - 0.0
+   * - ``rst_n``
+     - +213.3
+     - 0.0
+     - +128.0
+     - 0.0
+   * - ``presetn``
+     - +65.7
+     - 0.0
+     - +35.7
+     - 0.0
+
+The table gives the model's slack less the block's, in ps, for the worst port of each group. For
+the clock insertion, the setup columns give the most and the hold columns the least insertion.
+
+
+Limits of the views
+-------------------
+
+The reset pins are the one place where a model reads better than the block. Their bound is a
+``set_max_delay -ignore_clock_latency``, which a Liberty arc cannot carry, so the model counts the
+block's clock insertion as credit (213 ps on ``rst_n`` at SS). The check prints these two ports
+but does not hold them to its limits. At the top level, a reset path into the block must be bounded
+to the period less the block's most insertion, or be timed flat.
+
+The combinational arcs, from ``apb_paddr`` to the APB outputs, already carry the block's 5%
+derates, and a top level that derates every cell derates them a second time. The models then read
+up to 13 ps worse than the block on those paths, which have nearly 1.6 ns of slack.
+
+Both SPEF files are the same extraction. The kit's extraction rules hold a single model, so there
+is no separate slow and fast extraction. The flow extracts with the kit's rules alone. Sign-off
+extracts again with via resistances of its own, and the two extractions have not been compared
+here.
+
+The macros rest on the kit's typical views for timing, with 10% derates, and on given power
+figures. Their LEF abstracts stand in for layout, so the GDS has empty macro cells, and checks of
+the layout inside them were not run. The models cover the functional mode only, and the scan
+ports have no arcs in them. Shift mode is covered by the budgets above.
+
+The following were not run: the abstract in a top-level floorplan or route, the Liberty models in
+a timer other than OpenSTA, and a flat timing of the block inside a top level.
