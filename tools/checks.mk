@@ -55,12 +55,15 @@ check-equivalence: $(CHECK_LIBERTY)
 	} > $(EQUIVALENCE_DIR)/job.yaml
 	cd $$(realpath $(EQUIVALENCE_DIR)) && eqcheck --config job.yaml
 
-# Floorplan and scan targets on the placed design
+# Floorplan and scan targets on the design once the clock tree stage has
+# stitched the chains
+FLOORPLAN_DEF ?= build/flow/cts.def
+
 .PHONY: check-floorplan
 check-floorplan:
-	@test -f $(PLACED_DEF) || { echo "$(PLACED_DEF) is missing: run the flow first"; exit 1; }
+	@test -f $(FLOORPLAN_DEF) || { echo "$(FLOORPLAN_DEF) is missing: run the flow first"; exit 1; }
 	@mkdir -p $(CHECK_DIR)
-	@FLOORPLAN_DEF=$(PLACED_DEF) PLATFORM_DIR=$(PLATFORM_DIR) \
+	@FLOORPLAN_DEF=$(FLOORPLAN_DEF) PLATFORM_DIR=$(PLATFORM_DIR) \
 		laypnr -exit -no_splash scripts/check_floorplan.tcl > $(CHECK_DIR)/floorplan.log 2>&1; \
 		status=$$?; \
 		grep -E '^(PASS|FAIL|OPEN) |passed|rror' $(CHECK_DIR)/floorplan.log; \

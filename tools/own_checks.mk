@@ -40,19 +40,20 @@ $(SIM_MODEL_DIR)/clock_gates.v: sim/ICGx1_ASAP7_75t_L.v $(SIM_SEQUENTIAL_LIBERTY
 # Netlists are never prerequisites here, because the Makefile would then
 # run the flow stages behind them.
 PHYSICAL_CELLS := '^ (FILLER|TAPCELL|DECAP)[A-Za-z0-9_]* [^ ]+ \(\);$$'
+STITCHED_DEF ?= build/flow/cts.def
 SIM_PLACED_NETLIST := $(SIM_CHECK_DIR)/placed.v
 
 define placed_netlist
-	@test -f $(PLACED_DEF) || { echo "FAIL: $(PLACED_DEF) is missing, run the flow first"; exit 1; }
+	@test -f $(STITCHED_DEF) || { echo "FAIL: $(STITCHED_DEF) is missing, run the flow first"; exit 1; }
 	@mkdir -p $(SIM_CHECK_DIR)
-	@PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(call design_entry,macros)" PLACED_DEF=$(PLACED_DEF) NETLIST=$(SIM_PLACED_NETLIST) \
+	@PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(call design_entry,macros)" PLACED_DEF=$(STITCHED_DEF) NETLIST=$(SIM_PLACED_NETLIST) \
 		laypnr -exit -no_splash -log $(SIM_CHECK_DIR)/placed_netlist.log tests/scan/def_to_verilog.tcl > /dev/null \
-		|| { echo "FAIL: no netlist from $(PLACED_DEF), see $(SIM_CHECK_DIR)/placed_netlist.log"; exit 1; }
+		|| { echo "FAIL: no netlist from $(STITCHED_DEF), see $(SIM_CHECK_DIR)/placed_netlist.log"; exit 1; }
 endef
 
 # Scan shift
-# The stitched netlist is the placed one unless SCAN_NETLIST names
-# another, for example build/flow/final.v.
+# The stitched netlist is the clock tree stage's, where the chains are
+# made, unless SCAN_NETLIST names another, for example build/flow/final.v.
 SCAN_NETLIST ?= $(SIM_PLACED_NETLIST)
 SCAN_DIR := $(SIM_CHECK_DIR)/scan_shift
 SCAN_CASE_DIR := $(SIM_CHECK_DIR)/scan_shift_case
