@@ -75,13 +75,14 @@ $(FLOW_DIR)/scan.odb: $(FLOW_DIR)/reserve.odb FORCE
 	$(call stage,$@,$< flow/scan.tcl $(SETTINGS),$(call layout_command,flow/scan.tcl))
 
 $(FLOW_DIR)/placed.def: $(FLOW_DIR)/scan.odb FORCE
-	$(call stage,$@,$< flow/place.tcl flow/stitch.tcl $(SDC_FILES) $(SETTINGS) $(TOOL_FILES),FLOW_SDC=$(FUNC_SDC) $(call layout_command,flow/place.tcl))
+	$(call stage,$@,$< flow/place.tcl $(SDC_FILES) $(SETTINGS) $(TOOL_FILES),FLOW_SDC=$(FUNC_SDC) $(call layout_command,flow/place.tcl))
 
 $(FLOW_DIR)/placed.png: $(FLOW_DIR)/placed.def FORCE
 	$(call stage,$@,$< flow/picture.tcl $(SETTINGS),FLOW_PICTURE=placed $(call picture_command,flow/picture.tcl))
 
+# The clock tree stage also stitches the scan chains and writes cts.def.
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/placed.def FORCE
-	$(call stage,$@,$< flow/cts.tcl $(SDC_FILES) $(SETTINGS) $(TOOL_FILES),FLOW_SDC=$(FUNC_SDC) $(call layout_command,flow/cts.tcl))
+	$(call stage,$@,$< flow/cts.tcl flow/stitch.tcl $(SDC_FILES) $(SETTINGS) $(TOOL_FILES),FLOW_SDC=$(FUNC_SDC) $(call layout_command,flow/cts.tcl))
 
 $(FLOW_DIR)/global_route.odb: $(FLOW_DIR)/cts.odb FORCE
 	$(call stage,$@,$< flow/global_route.tcl $(SDC_FILES) $(SETTINGS) $(TOOL_FILES),FLOW_SDC=$(FUNC_SDC) $(call layout_command,flow/global_route.tcl))
@@ -89,9 +90,12 @@ $(FLOW_DIR)/global_route.odb: $(FLOW_DIR)/cts.odb FORCE
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/global_route.odb FORCE
 	$(call stage,$@,$< flow/detail_route.tcl $(SDC_FILES) $(SETTINGS) $(TOOL_FILES),FLOW_SDC=$(FUNC_SDC) $(call layout_command,flow/detail_route.tcl))
 
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/route.odb FORCE
+	$(call stage,$@,$< flow/eco.tcl $(SDC_FILES) $(SETTINGS) $(TOOL_FILES),FLOW_SDC=$(FUNC_SDC) $(call layout_command,flow/eco.tcl))
+
 # The final stage also writes final.odb and final.v beside the DEF.
-$(FLOW_DIR)/final.def: $(FLOW_DIR)/route.odb FORCE
-	$(call stage,$@,$< flow/final.tcl $(SDC_FILES) $(SETTINGS),FLOW_SDC=$(FUNC_SDC) $(call layout_command,flow/final.tcl))
+$(FLOW_DIR)/final.def: $(FLOW_DIR)/eco.odb FORCE
+	$(call stage,$@,$< flow/final.tcl $(SDC_FILES) $(SETTINGS) $(TOOL_FILES),FLOW_SDC=$(FUNC_SDC) $(call layout_command,flow/final.tcl))
 
 # Cells without a layout of their own: the ring and accumulator macros
 GDS_ALLOW_EMPTY := fake.*
@@ -109,7 +113,7 @@ $(FLOW_DIR)/final.png: $(FLOW_DIR)/final.def FORCE
 	$(call stage,$@,$< flow/picture.tcl $(SETTINGS),FLOW_PICTURE=final $(call picture_command,flow/picture.tcl))
 
 # Targets
-.PHONY: all synth floorplan macros pins pdn reserve scan place picture cts route final gds picture-final doc-picture doc-units-picture signoff own-checks ci-flow clean views
+.PHONY: all synth floorplan macros pins pdn reserve scan place picture cts route eco final gds picture-final doc-picture doc-units-picture signoff own-checks ci-flow clean views
 all: gds picture picture-final
 synth: $(FLOW_DIR)/synth.v
 floorplan: $(FLOW_DIR)/scan.odb
@@ -122,6 +126,7 @@ place: $(FLOW_DIR)/placed.def
 picture: $(FLOW_DIR)/placed.png
 cts: $(FLOW_DIR)/cts.odb
 route: $(FLOW_DIR)/route.odb
+eco: $(FLOW_DIR)/eco.odb
 final: $(FLOW_DIR)/final.def
 gds: $(FLOW_DIR)/final.gds
 picture-final: $(FLOW_DIR)/final.png
@@ -152,10 +157,11 @@ own-checks: $(FLOW_DIR)/final.gds
 	$(MAKE) check-power check-gating check-vt
 	$(MAKE) check-view-timing check-view-lef
 
-# CI runs the flow through placement, which leaves the placed DEF for the
-# early sign-off and the synthesized netlist for equivalence.
-ci-flow: $(FLOW_DIR)/placed.def
-	@cat $(FLOW_DIR)/reports/place.txt
+# CI runs the flow through the clock tree, which leaves the placed DEF for
+# the early sign-off and equivalence, and the stitched chains in cts.def
+# for the floorplan check.
+ci-flow: $(FLOW_DIR)/cts.odb
+	@cat $(FLOW_DIR)/reports/place.txt $(FLOW_DIR)/reports/cts.txt
 
 clean:
 	rm -rf $(FLOW_DIR)

@@ -153,7 +153,7 @@ The ports are listed in the order of the module header of ``orpiment_gob``. The 
      - in
      - 16
      -
-     - Scan chain inputs. Unread in the RTL, because the chains are stitched after placement.
+     - Scan chain inputs. Unread in the RTL, because the chains are stitched in the layout, after the clock tree.
    * - ``scan_out``
      - out
      - 16

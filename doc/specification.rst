@@ -755,8 +755,11 @@ else. There are 16 chains, and each clock domain shifts its own chains,
 so no chain crosses from ``clk`` to ``pclk``. Each domain gets chains in proportion to its flops,
 and at least one. At the first placement (see Floorplan) the register block's flops took one
 chain of 79 and the core's flops the other fifteen, about 727 each. That run still had the
-synchronizer flops in the chains. The chains are stitched by location after the first global
-placement, so the RTL leaves ``scan_in`` unread and ties ``scan_out`` to 0.
+synchronizer flops in the chains. The chains are stitched once the clock tree is built, so the
+RTL leaves ``scan_in`` unread and ties ``scan_out`` to 0. A chain walks the tree's leaf buffers
+from the latest-clocked to the earliest, and the flops of one leaf by nearest neighbour. Each shift
+path then runs between flops of one leaf, or from a later-clocked flop to an earlier one, which
+leaves hold little to repair on the scan inputs (see Clock tree).
 
 
 Timing budget
@@ -1141,6 +1144,34 @@ activity. The 3% is this block's share of the chip's drop budget, because the dr
 and the top level add. The macro powers are given figures, not derived from the macro views, and
 the drop they cause is an estimate until the macros have real power models.
 
+
+Clock tree
+----------
+
+Each clock gets one tree of BUFx12f buffers, built by the router's tree builder with its wires
+timed on M5 and a 40 ps limit on skew. Every clock gate is first moved to the middle of the
+registers it drives, so that its subtree starts among them and the enable wire takes the
+distance. The eight macros' clock pins are taken off the clock nets before the tree is built,
+because the builder would otherwise give them a tree of their own and clock them well before
+the registers. After the tree, each macro pin gets a buffer beside it, fed from the net that
+drives the nearest register leaf, and that buffer's input moves up the tree while the macro is
+clocked later than the registers' mean.
+
+The macro buffers load the nets they hang on, and everything below such a net comes later. The
+tree builder also hangs a few subtrees one level too deep (the sorter's queue gate, which drives
+its 24 flops directly, arrived 22 ps late). So a balance pass follows. Every clock gate, and then
+every leaf buffer, whose registers arrive more than 14 ps from their clock's mean at SS is moved
+one buffer up the tree, or given a delay buffer (BUFx4f to BUFx12f) in front when it is early. A
+move is kept only if it brings the subtree at least 7 ps closer and the leaves as a whole closer
+to the mean too, weighted by their registers, and a second round takes up what the first one's
+moves disturbed. We balance late arrivals at SS because that is how skew is measured at
+sign-off, and one leaf that looked 6 ps early at FF ended 30 ps early at SS.
+
+The scan chains are stitched once the tree stands (see Clock gating and scan). A chain takes the
+leaves of its share of the domain from the latest-clocked to the earliest, and the flops of a leaf
+by nearest neighbour, so each shift path runs inside one leaf or from a later leaf to an earlier
+one. Chains stitched by location before the tree ran between leaves freely, and 3,345 hold
+buffers sat on scan inputs.
 
 Verification
 ============

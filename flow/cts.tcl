@@ -82,23 +82,156 @@ proc register_leaves {net} {
     return $leaves
 }
 
+# Arrivals
+# Subtrees and macros are compared with the mean late arrival of their
+# clock's registers at the slow corner, which is how sign-off measures
+# skew. Balanced at the fast corner instead, one ring leaf that the
+# estimate put 6 ps early there ended 30 ps early at the slow corner.
+proc late_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+# Registers below a clock net, through buffers and gates
+proc registers_below {net} {
+    set registers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master_name [[$inst getMaster] getName]
+        if {[string match BUF* $master_name]} {
+            lappend registers {*}[registers_below [[$inst findITerm Y] getNet]]
+        } elseif {[string match $::clock_gate_pattern $master_name]} {
+            lappend registers {*}[registers_below [[$inst findITerm GCLK] getNet]]
+        } elseif {[string match SDFH* $master_name]} {
+            lappend registers $inst
+        }
+    }
+    return $registers
+}
+
+proc clock_pins {registers} {
+    set pins {}
+    foreach inst $registers {
+        lappend pins [get_pins [$inst getName]/CLK]
+    }
+    return $pins
+}
+
+proc clock_driver {inst pin} {
+    set output [[[$inst findITerm $pin] getNet] getFirstOutput]
+    return [expr {$output eq "NULL" ? "" : [$output getInst]}]
+}
+
+estimate_parasitics -placement
+set leaf_pins [dict create]
+set leaf_ports [dict create]
+foreach port $clock_ports {
+    set registers($port) [registers_below [[$block findBTerm $port] getNet]]
+    set register_arrival($port) [late_arrival [clock_pins $registers($port)]]
+    foreach inst $registers($port) {
+        set leaf [[$inst findITerm CLK] getNet]
+        dict lappend leaf_pins $leaf [get_pins [$inst getName]/CLK]
+        dict set leaf_ports $leaf $port
+    }
+}
+
+# Moving a subtree
+# A late subtree has its input moved up the tree, one buffer at a time,
+# while that brings it closer to the mean by half the limit or more. A
+# smaller gain is not worth it, because one buffer is a coarse step and
+# the placement estimate is rough. Every move also loads the net it
+# lands on, which delays the other subtrees there, so a move is kept only
+# if the leaves as a whole come closer to the mean too, by the sum of
+# their squared distances weighted by their registers.
+proc leaf_distance {} {
+    set sum 0.0
+    dict for {leaf pins} $::leaf_pins {
+        set lateness [expr {[late_arrival $pins] - $::register_arrival([dict get $::leaf_ports $leaf])}]
+        set sum [expr {$sum + [llength $pins] * $lateness * $lateness}]
+    }
+    return $sum
+}
+
+proc acceptable {before after distance} {
+    if {$distance eq ""} {
+        return [expr {abs($after) < abs($before)}]
+    }
+    set gain [expr {abs($before) - abs($after)}]
+    return [expr {$gain >= $::subtree_lateness_limit / 2 && [leaf_distance] < $distance}]
+}
+
+proc hang_earlier {input pins target {guarded 1}} {
+    set feed [$input getNet]
+    set lateness [expr {[late_arrival $pins] - $target}]
+    set distance [expr {$guarded ? [leaf_distance] : ""}]
+    while {$lateness > 0} {
+        set upper_output [$feed getFirstOutput]
+        if {$upper_output eq "NULL" || ![string match BUF* [[[$upper_output getInst] getMaster] getName]]} break
+        set upper_feed [[[$upper_output getInst] findITerm A] getNet]
+        $input disconnect
+        $input connect $upper_feed
+        estimate_parasitics -placement
+        set upper_lateness [expr {[late_arrival $pins] - $target}]
+        if {![acceptable $lateness $upper_lateness $distance]} {
+            $input disconnect
+            $input connect $feed
+            estimate_parasitics -placement
+            break
+        }
+        set feed $upper_feed
+        set lateness $upper_lateness
+        set distance [expr {$guarded ? [leaf_distance] : ""}]
+    }
+    return $lateness
+}
+
+# An early subtree gets a delay buffer in front, of the size that brings
+# it closest to the mean, if any does.
+proc hang_later {input pins target name} {
+    set block [ord::get_db_block]
+    set lateness [expr {[late_arrival $pins] - $target}]
+    set distance [leaf_distance]
+    set feed [$input getNet]
+    set inst [$input getInst]
+    lassign [$inst getLocation] x y
+    set buffer [insert_buffer -buffer_cell [lindex $::clock_delay_cells 0] \
+        -load_pins [get_pins [$inst getName]/[[$input getMTerm] getName]] \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name $name -net_name ${name}_net]
+    set buffer [$block findInst [get_full_name $buffer]]
+    set best ""
+    foreach cell $::clock_delay_cells {
+        $buffer swapMaster [[ord::get_db] findMaster $cell]
+        estimate_parasitics -placement
+        set delayed [expr {[late_arrival $pins] - $target}]
+        if {[acceptable $lateness $delayed $distance]} {
+            set best $cell
+            set lateness $delayed
+            set distance [leaf_distance]
+        }
+    }
+    if {$best eq ""} {
+        set inner [$input getNet]
+        $input disconnect
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $inner
+        $input connect $feed
+    } else {
+        $buffer swapMaster [[ord::get_db] findMaster $best]
+    }
+    estimate_parasitics -placement
+    return $lateness
+}
+
 # Each macro clock pin gets a tree buffer of its own beside the pin. Its
 # input starts on the net that feeds the nearest register leaf and moves
 # up the tree while the macro is clocked later than the registers' mean.
 # A long feed wire and the macro's 25 fF pin otherwise put a macro about
 # 30 ps behind the registers at the fast corner, where its 50 ps of hold
-# is checked. Arrivals are compared there.
-proc early_arrival {pin} {
-    return [get_property $pin arrival_min_rise]
-}
-estimate_parasitics -placement
-set register_arrival 0.0
-set register_pins [get_pins -filter "is_register_clock" -of_objects [get_cells -filter "ref_name =~ SDFH*" *]]
-foreach pin $register_pins {
-    set register_arrival [expr {$register_arrival + [early_arrival $pin]}]
-}
-set register_arrival [expr {$register_arrival / [llength $register_pins]}]
-
+# is checked.
 set macro_count 0
 foreach entry $macro_clock_pins {
     lassign $entry port iterm
@@ -114,37 +247,63 @@ foreach entry $macro_clock_pins {
             set nearest_distance $distance
         }
     }
-    set feed [[$nearest findITerm A] getNet]
-    $iterm connect $feed
+    $iterm connect [[$nearest findITerm A] getNet]
     set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     set buffer [insert_buffer -buffer_cell $CTS_ROOT_BUF -load_pins $pin \
         -location [list [expr {$pin_x / 1000.0}] [expr {$pin_y / 1000.0}]] \
         -buffer_name clkbuf_macro_$macro_count -net_name clknet_macro_$macro_count]
     set input [[$block findInst [get_full_name $buffer]] findITerm A]
     estimate_parasitics -placement
-    set lateness [expr {[early_arrival $pin] - $register_arrival}]
-    while {$lateness > 0} {
-        set upper_output [$feed getFirstOutput]
-        if {$upper_output eq "NULL" || ![string match BUF* [[[$upper_output getInst] getMaster] getName]]} break
-        set upper [$upper_output getInst]
-        set upper_feed [[$upper findITerm A] getNet]
-        $input disconnect
-        $input connect $upper_feed
-        estimate_parasitics -placement
-        set upper_lateness [expr {[early_arrival $pin] - $register_arrival}]
-        if {abs($upper_lateness) >= abs($lateness)} {
-            $input disconnect
-            $input connect $feed
-            break
-        }
-        set feed $upper_feed
-        set lateness $upper_lateness
-    }
+    set lateness [hang_earlier $input [list $pin] $register_arrival($port) 0]
     puts [format "cts: %s clocked %+.1f ps from the registers' mean" [get_full_name $pin] $lateness]
     incr macro_count
 }
 estimate_parasitics -placement
 puts "cts: $macro_count macro clock pins hung on the register tree"
+
+# Subtree balance
+# The tree builder balances a clock gate against the free leaves only
+# coarsely, and it sometimes hangs a leaf one buffer too deep. Every
+# subtree more than the limit away from the mean is moved closer. The
+# macros' buffers load the nets they hang on, so this comes after them.
+# Gates go first, and then the leaves, since moving a gate moves its
+# leaves. A second round takes up what the first one's moves disturbed.
+foreach port $clock_ports {
+    set register_arrival($port) [late_arrival [clock_pins $registers($port)]]
+}
+set moved 0
+for {set round 0} {$round < $clock_balance_rounds} {incr round} {
+    foreach {kind input_pin output_pin} {gate CLK GCLK leaf A Y} {
+        set roots [dict create]
+        foreach port $clock_ports {
+            foreach inst $registers($port) {
+                set root [clock_driver $inst CLK]
+                while {$kind eq "gate" && $root ne "" && ![string match $clock_gate_pattern [[$root getMaster] getName]]} {
+                    set root [clock_driver $root A]
+                }
+                set is_gate [expr {$root ne "" && [string match $clock_gate_pattern [[$root getMaster] getName]]}]
+                if {$root ne "" && $is_gate == ($kind eq "gate")} {
+                    dict set roots $root $port
+                }
+            }
+        }
+        dict for {root port} $roots {
+            set pins [clock_pins [registers_below [[$root findITerm $output_pin] getNet]]]
+            set before [expr {[late_arrival $pins] - $register_arrival($port)}]
+            if {abs($before) < $subtree_lateness_limit} continue
+            set after [hang_earlier [$root findITerm $input_pin] $pins $register_arrival($port)]
+            if {$after <= -$subtree_lateness_limit} {
+                set after [hang_later [$root findITerm $input_pin] $pins $register_arrival($port) clkbuf_delay_$moved]
+            }
+            if {$after != $before} {
+                puts [format "cts: %s %s clocked %+.1f ps from the registers' mean, %+.1f before" \
+                    $kind [$root getName] $after $before]
+                incr moved
+            }
+        }
+    }
+}
+puts "cts: $moved subtrees moved closer to the registers' mean"
 
 # A clock whose registers all sit on its port net has no tree, and the
 # timing of its pins then rests on the port's driver alone.
@@ -164,6 +323,10 @@ foreach port $clock_ports {
 }
 detailed_placement
 
+# Scan chains
+source $flow_dir/stitch.tcl
+check_constrained
+
 # Constraints behind the tree
 # The port budgets count from the mean clock arrival at the registers,
 # which only exists now.
@@ -172,7 +335,11 @@ read_constraints $::env(FLOW_SDC)
 estimate_parasitics -placement
 
 # Setup repair
-repair_design
+# The scan inputs are held at 0 in this mode, and repair would pass over
+# their long wires to the first flop of each chain.
+with_scan_paths {
+    repair_design
+}
 repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN
 
 # Hold repair
@@ -218,4 +385,7 @@ report_checks -corner ff -path_delay min -group_path_count 20 -digits 1 > $build
 report_clock_latency -corner ss > $build_dir/reports/cts_latency.txt
 run_hook cts_reports
 
+# The floorplan check reads the chains from this DEF, since placement has
+# none.
+write_def $build_dir/cts.def
 write_db $build_dir/cts.odb

@@ -4,10 +4,11 @@ source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $thread_count
 
 read_views {ss ff}
-read_db $build_dir/route.odb
+read_db $build_dir/eco.odb
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 set_wire_values
+run_hook final_start
 
 # Fill
 # Filler cells only. Decap cells placed after routing can come too close

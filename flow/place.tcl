@@ -11,11 +11,24 @@ set_dont_use $DONT_USE_CELLS
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
 run_hook place_start
 
+# Scan inputs until the chains are stitched
+# The chains are stitched after the clock tree. Until then each scan
+# flop's SI waits on its own QN, because the equivalence check rejects an
+# open input and the timer counts it as an unconstrained end. scan_en
+# holds every flop on D here.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm QN]
+    if {[$output getNet] eq "NULL"} {
+        $output connect [odb::dbNet_create $block "scan_wait_[$inst getId]"]
+    }
+    [$inst findITerm SI] connect [$output getNet]
+}
+
 # Global placement
 global_placement -timing_driven -density $PLACE_DENSITY
 write_db $build_dir/global.odb
-
-source $flow_dir/stitch.tcl
 check_constrained
 check_supply_pins
 

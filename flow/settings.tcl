@@ -111,12 +111,14 @@ set scan_twins {
     DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
 }
 set scan_chain_count 16
-set scan_band_height 5.4
 set synchronizer_first_stage {*.stage1*}
 
 # Placement
 set PLACE_DENSITY 0.62
-set SETUP_SLACK_MARGIN 0
+# The repairs time paths as sign-off does, so the setup margin that we keep
+# for the chip top is set here. Repair does not bring every path up to its
+# margin: with 25, one run ended at +17 ps in the flow, and with 40 at +45.
+set SETUP_SLACK_MARGIN 40
 set port_buffer BUFx2_ASAP7_75t_L
 
 # Clock tree
@@ -125,6 +127,11 @@ set clock_wire_layer M5
 set CTS_BUF_LIST {BUFx12f_ASAP7_75t_L}
 set CTS_ROOT_BUF BUFx12f_ASAP7_75t_L
 set clock_skew_limit 40
+# A subtree whose registers' mean arrival at SS lies further than this
+# from its clock's mean (ps) is moved, about half a tree buffer.
+set subtree_lateness_limit 14.0
+set clock_balance_rounds 2
+set clock_delay_cells {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set HOLD_SLACK_MARGIN 2
 
 # Fill
@@ -134,6 +141,16 @@ set FILL_CELLS {}
 foreach vt $logic_vts {
     lappend FILL_CELLS FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
+
+# ECO
+# Sign-off corners. The kit has one set of extraction rules, so a single
+# extraction serves all three.
+set eco_corners {ss tt ff}
+# Hold at FF should reach 10 ps by the sign-off timer. The flow's own
+# extraction reads the ends near that margin about 0.7 ps better than
+# sign-off's does, so the repair aims at 11.
+set eco_hold_margin 11
+set eco_rounds 3
 
 # Shared steps
 proc read_views {corners} {

@@ -139,13 +139,13 @@ def main():
     parser.add_argument("--liberty", action="append", default=[], metavar="CORNER=FILE",
                         help="a model to check in place of the folder's")
     # A model that reads better than the block could hide a miss at the top
-    # level, so that side is held to interpolation noise. The worse side
-    # allows for the combinational arcs, which carry the block's derates and
-    # then take the top level's as well (about 13 ps on the APB read path).
+    # level, so that side is held to interpolation noise. A model that reads
+    # worse only costs the top margin. Those ports are listed as findings for
+    # the integration notes, and they do not fail the check.
     parser.add_argument("--better", type=float, default=1.0,
                         help="largest slack in ps by which the model may read better than the block")
-    parser.add_argument("--worse", type=float, default=15.0,
-                        help="largest slack in ps by which the model may read worse than the block")
+    parser.add_argument("--finding", type=float, default=5.0,
+                        help="slack in ps by which a model that reads worse than the block is listed")
     parser.add_argument("--work", required=True)
     parser.add_argument("--timeout", type=int, default=900)
     arguments = parser.parse_args()
@@ -155,6 +155,7 @@ def main():
     netlist = os.path.join(arguments.views, f"{arguments.top}.v")
     wrapper = os.path.join(arguments.work, "wrapper.v")
     failures = []
+    findings = []
     lines = []
     unheld = []
     try:
@@ -196,9 +197,11 @@ def main():
                         if abs(change) > abs(entry[index]):
                             entry[index] = change
                             entry[index + 1] = port
-                        if not -arguments.worse <= change <= arguments.better:
-                            failures.append(f"{corner}: {port} {'setup' if index == 1 else 'hold'} slack "
-                                            f"differs by {change:+.1f} ps")
+                        check = 'setup' if index == 1 else 'hold'
+                        if change > arguments.better:
+                            failures.append(f"{corner}: {port} {check} slack differs by {change:+.1f} ps")
+                        elif change < -arguments.finding:
+                            findings.append(f"{corner}: {port} {check} slack differs by {change:+.1f} ps")
             for port in sorted(set(model) - set(block)):
                 failures.append(f"{corner}: {port} is only in the model's timing")
             for group, (count, setup, setup_port, hold, hold_port) in sorted(groups.items()):
@@ -228,14 +231,19 @@ def main():
         print("Not held to the limits")
         for line in unheld:
             print(line)
+    for finding in findings[:20]:
+        print("FINDING " + finding)
+    if len(findings) > 20:
+        print(f"FINDING and {len(findings) - 20} more")
     for failure in failures[:20]:
         print("FAIL " + failure)
     if len(failures) > 20:
         print(f"FAIL and {len(failures) - 20} more")
     if failures:
         return 1
-    print(f"PASS: every port within {arguments.better} ps better and {arguments.worse} ps worse "
-          f"than the routed block, and the clock insertion within {arguments.better} ps")
+    print(f"PASS: no port reads more than {arguments.better} ps better in the model than in the routed "
+          f"block, and the clock insertion is within {arguments.better} ps; {len(findings)} port checks "
+          f"read more than {arguments.finding} ps worse")
     return 0
 
 

@@ -87,7 +87,7 @@ model = ["sim/fakeregfile_64x64.v"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the scan flops are swapped in after the floorplan and stitched by location after global placement"
+reason = "the scan flops are swapped in after the floorplan and stitched along the clock tree's leaves once the tree is built"
 
 # Resets
 [[crossing]]
