@@ -143,9 +143,10 @@ doc-units-picture: $(FLOW_DIR)/placed.def
 # Sign-off reads the synthesized netlist, the final DEF and the GDS, holds
 # the committed views to those that make views builds, and runs for about
 # 30 minutes. Its report is in build/signoff.
+# RECORD=1 renews runs/signoff.csv from the run.
 signoff: $(FLOW_DIR)/final.gds
 	$(MAKE) views
-	signoff run signoff/orpiment_gob.toml
+	signoff run signoff/orpiment_gob.toml $(if $(RECORD),--record)
 	$(MAKE) own-checks
 
 # The project's own checks of the targets that sign-off does not measure,
