@@ -146,10 +146,11 @@ foreach vt $logic_vts {
 # Sign-off corners. The kit has one set of extraction rules, so a single
 # extraction serves all three.
 set eco_corners {ss tt ff}
-# Hold at FF should reach 10 ps by the sign-off timer. The flow's own
-# extraction reads the ends near that margin about 0.7 ps better than
-# sign-off's does, so the repair aims at 11.
-set eco_hold_margin 11
+# Hold at FF should reach 10 ps by the sign-off timer. The flow reads the
+# ends near that margin up to 1.3 ps better than sign-off does (a ring
+# macro's ce_in ended at +9.8 ps at sign-off with a margin of 11), so the
+# repair aims at 12.
+set eco_hold_margin 12
 set eco_rounds 3
 
 # Shared steps
