@@ -1032,7 +1032,7 @@ Placed units
 .. figure:: units.png
    :alt: Placed layout with every unit in its own colour
 
-   Placed layout of commit da0783b, from the placement stage of the flow, with every unit in
+   Placed layout of commit 0a5336b, from the placement stage of the flow, with every unit in
    its own colour. Macros are hatched in the colour of their unit and outlined in black, the
    black marks on the die edge are pins, and north is up.
 
@@ -1045,12 +1045,13 @@ corner. The gather fills the east side below the sorter and drives the output pi
 edge. The register block and the scheduler sit on the south edge beside the APB pins.
 
 Synthesis keeps the instance name of a unit (``u_row_stage`` and so on) only on its registers,
-clock gates, tie cells and macros, so 11,469 of the 50,841 standard cells carry it. Every other
+clock gates, tie cells and macros, so 11,469 of the 50,327 standard cells carry it. Every other
 cell is coloured with the unit of most of the cells it drives, working back from the registers. A
 cell that drives none of them, such as an output buffer, takes the unit of the cells that drive
 it. Logic between two units is therefore counted with the unit it feeds, and the counts below are
-estimates. The 27 cells left grey are a tie cell and the buffers that carry it to the constant
-bits [127:102] of the index stream. Tap cells are not drawn.
+estimates. The 59 cells left grey are a tie cell, the buffers that carry it to the constant
+bits [127:102] of the index stream and to the scan outputs, which stay tied until the chains are
+stitched after the clock tree, and buffers of the scan ports. Tap cells are not drawn.
 
 .. list-table::
    :header-rows: 1
@@ -1062,52 +1063,52 @@ bits [127:102] of the index stream. Tap cells are not drawn.
      - Cell area (um\ :sup:`2`)
    * - IQ input
      - ``u_iq_input``
-     - 1,840
-     - 498.7
+     - 1,803
+     - 496.5
    * - Ring
      - ``u_ring``
-     - 2,786
-     - 687.1
+     - 2,770
+     - 687.8
    * - Scheduler
      - ``u_scheduler``
-     - 573
-     - 106.5
+     - 574
+     - 106.3
    * - Row stage
      - ``u_row_stage``
-     - 12,018
-     - 1,602.8
+     - 11,706
+     - 1,570.2
    * - Column stage
      - ``u_column_stage``
-     - 9,714
-     - 1,400.7
+     - 9,431
+     - 1,370.4
    * - Power unit
      - ``u_power``
-     - 4,776
-     - 723.8
+     - 4,733
+     - 718.4
    * - Accumulator
      - ``u_accumulator``
-     - 3,247
-     - 538.8
+     - 3,240
+     - 538.3
    * - Sorter
      - ``u_sorter``
-     - 4,133
-     - 708.2
+     - 4,138
+     - 709.3
    * - Gather
      - ``u_gather``
-     - 11,133
-     - 1,897.1
+     - 11,281
+     - 1,915.8
    * - Registers
      - ``u_apb_regs``, ``u_config_sync``
-     - 567
-     - 82.5
+     - 565
+     - 81.1
    * - Reset synchronizers
      - ``u_core_reset``, ``u_apb_reset``
      - 27
      - 3.8
    * - Not assigned
      -
-     - 27
-     - 1.9
+     - 59
+     - 4.3
 
 The picture is drawn from the placed DEF by ``make doc-units-picture``, which also prints the
 table. It shows the placement stage only, and no such picture was drawn of the routed layout.

@@ -127,6 +127,47 @@ One row for each run that decided something. Timing is in ps: setup at SS in fun
      - 0
      - 60,309 cells, 9,168 um2, 57.6%
      - Reset assertion at a clock edge
+   * - balanced tree, chains after the tree, new placement aim (scratch, slack and clocks only)
+     - work tree after da0783b
+     - sign-off slack, clocks
+     - +20.6
+     - 0
+     - +3.6
+     - 0
+     - not run
+     - 3,643 hold buffers, skew 24.4 ps
+     - Clock tree balance and scan chains after the tree
+   * - ECO stage on the routed layout of da0783b (scratch, slack only)
+     - work tree after da0783b
+     - sign-off slack
+     - +46.7
+     - 0
+     - +10.4
+     - 0
+     - not run
+     - 8,686 hold buffers
+     - Flow timing against sign-off, and the ECO stage
+   * - closure, make signoff RECORD=1
+     - 5e82a74
+     - sign-off, own checks
+     - +53.3
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 55,848 cells, 8,814 um2, 56.3%
+     - Closure at the fixed outline
+   * - closure, ECO hold aim 12 ps, make signoff RECORD=1
+     - 0a5336b
+     - sign-off, own checks
+     - +53.3
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 55,864 cells, 8,815 um2, 56.4%
+     - Closure at the fixed outline
 
-The router's own timer read setup about 50 ps worse than sign-off on the routed layouts, and hold
-within about 1 ps.
+Until the record Flow timing against sign-off, and the ECO stage, the router's own timer read
+setup about 50 ps worse than sign-off on the routed layouts, and hold within about 1 ps. Since
+then the final stage reads setup within 10 ps and hold within 2 ps of sign-off.

@@ -6,16 +6,16 @@ orpiment_gob,bench_partial_start_ns,16966.7
 orpiment_gob,bench_subcarriers_per_us,66.42
 orpiment_gob,bench_workload_end_ns,66219.6
 orpiment_gob,bench_workload_start_ns,16911.2
-orpiment_gob,cell_area_um2,9168.3
+orpiment_gob,cell_area_um2,8815.48
 orpiment_gob,core_area_um2,27490.8
 orpiment_gob,die_area_um2,28971.2
 orpiment_gob,excepted_endpoints,2248
 orpiment_gob,exceptions,13
-orpiment_gob,hold_slack_ns,0.006516
+orpiment_gob,hold_slack_ns,0.010495
 orpiment_gob,max_delays_ns,10.941
 orpiment_gob,period_ns,0.941
-orpiment_gob,power_mw,83.6227
-orpiment_gob,setup_slack_ns,0.047311
+orpiment_gob,power_mw,83.633
+orpiment_gob,setup_slack_ns,0.053288
 orpiment_gob,synth_cells,44828
 orpiment_gob,timed_endpoints,46896
-orpiment_gob,wire_length_um,338482
+orpiment_gob,wire_length_um,341867

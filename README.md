@@ -14,17 +14,24 @@ doc-picture`).
 
 ## Status
 
-**Signed off.** The whole sign-off run with `--record` on the layout of commit 2e15fa9 gave
-**SIGNOFF PASS** (28 checks passed, none pending), and the project's own checks of the targets that
-the command does not measure all passed on the same final netlist. The figures below come from
-that run. `make signoff` from a clean checkout of commit 3622702 then rebuilt every stage to GDS
-with the same figures and gave SIGNOFF PASS with 29 checks, the record among them, and the own
-checks passed again. The RTL was frozen at commit 05e93eb and has changed once since, when the reset
-synchronizers gained two plain flops so that a reset asserts at a clock edge (`runs/`, record
-Reset assertion at a clock edge). The outline is fixed at core 202.824 by 135.540 um and die
-207.144 by 139.860 um (52.0% starting utilization). Every row of the design review
-(`doc/design_review.rst`), including the five cases S1 to S5 of a second reading of the plan,
-names the test or run that covers it, and every testbench run among them passes.
+**Signed off at the fixed outline.** `make signoff RECORD=1` from a clean checkout of commit
+0a5336b rebuilt every stage from synthesis to GDS, built the hand-off views, and gave **SIGNOFF
+PASS** (29 checks passed, none pending) with the die-area goal of the locked limits, and every one
+of the project's own checks passed on its final netlist. The figures below come from that run,
+which also wrote `runs/signoff.csv`. The RTL was frozen at commit 05e93eb and has changed once
+since, when the reset synchronizers gained two plain flops (`runs/`, record Reset assertion at a
+clock edge). The outline is core 202.824 by 135.540 um and die 207.144 by 139.860 um. Every row of
+the design review (`doc/design_review.rst`) names the test or run that covers it.
+
+Since the previous release candidate (2e15fa9) the clock tree is balanced after the macros are
+hung on it, the scan chains are stitched along its leaves, the repairs read slack as sign-off
+does, and an ECO stage closes hold on the routed layout (`runs/`, records 11 to 13). Skew fell
+from 59 to 28 ps, hold buffers from 8,035 to 3,586, and hold at FF rose from +6.5 to +10.5 ps.
+
+`make views` builds the hand-off views (GDS, LEF abstract, Liberty at SS and FF, netlists, SPEF
+and the integration constraints). The LEF and both Liberty files are committed under `views/`,
+and sign-off holds them equal to a fresh build. `doc/integration.rst` is written for the team
+that places the block.
 
 What stays open or unchecked:
 
@@ -38,15 +45,17 @@ What stays open or unchecked:
   the first proof rests on sign copies that synthesis joins as equal from reset on, and the third
   is proved on a view of the sorter that shows the slot only as the scheduler reads it
   (`tools/README.rst`). The sign-off command still counts all three as survivors.
-- The RTL match is not a full proof: 826 of 34,790 compare points rest on 20,000 random cycles.
-- DRC ran on 59 of the die's 294 windows, as the command draws them; 29,579 markers in ten rule
+- The RTL match is not a full proof: 829 of 34,790 compare points rest on 20,000 random cycles.
+- DRC ran on 59 of the die's 294 windows, as the command draws them; 30,377 markers in nine rule
   classes that stock blocks also break are not judged. The macros have no layout in the kit, so
   DRC and LVS take them as their LEF pins.
 - Figures that involve the macros (their timing paths, their power, the static drop) rest on the
   kit's typical-only, abstract SRAM views and are estimates.
-- Hold at FF has 6.5 ps of margin, and the partial-load power ratio 4 points. The last flow
-  placed about 2,000 more hold buffers than the one at RTL freeze (8,035 against 6,024), after a
-  clock tree with a wider spread at FF; the cause was not looked into further.
+- Hold at FF has 10.5 ps of margin, which is what the block leaves a chip top. SLVT is at 23.5%
+  of cells against a limit of 25%, up from 19.4%, since the repairs now hold a real 40 ps setup
+  margin. The partial-load power ratio has 4 points of margin.
+- The timing models read up to 21 ps worse than the routed block on a few APB and `m_beam_tready`
+  checks (listed in the integration notes). None reads better.
 - LANES = 8 is not signed off. Its top-level testbench runs (`make check-lanes8`) pass all but
   the workload run, which at half the lanes runs past its time limit, since the rate halves.
 - The locked limits plan 104,000 cells, twice the statement of work's estimate of about 52,000
@@ -54,29 +63,30 @@ What stays open or unchecked:
 
 ## Targets and results
 
-Figures come from the whole sign-off run of commit 2e15fa9, recorded in `runs/signoff.csv`, and the
-project's own checks ran on its final netlist.
+Figures come from the whole sign-off run of commit 0a5336b (`make signoff RECORD=1` from a clean
+checkout), recorded in `runs/signoff.csv`, and the project's own checks ran on its final netlist.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 941 ps | +47.3 ps (func), +1,622 ps (shift at 10 ns) | sign-off slack |
-| hold at SS, TT and FF, 8 ps uncertainty | met | +22.8 / +12.5 / +6.5 ps in both modes | sign-off slack |
+| core clock, setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 941 ps | +53.3 ps (func), +1,579 ps (shift at 10 ns) | sign-off slack |
+| hold at SS, TT and FF, 8 ps uncertainty | met | +29.3 / +19.6 / +10.5 ps in both modes | sign-off slack |
 | APB clock, asynchronous | 100 MHz | met in both modes; every crossing has its scheme | sign-off slack, crossings |
 | modes | functional and scan shift at 100 MHz | both timed at SS, TT and FF | sign-off corners |
-| west, east and south port budgets | 380 ps, 420 ps, 4 ns | in the SDC from the mean clock arrival; port skew 11 ps (func), 41 ps (shift) | sign-off sdc, clocks |
-| clock tree | built, sharp edges | latency 224 ps mean at SS, skew 59 ps, slew 33 ps | sign-off clocks |
-| outline | about 1.5:1, 52% starting utilization | core 202.824 x 135.540 um (1.50:1), 52.0% at the floorplan, 57.6% routed | floorplan report, sign-off placement |
+| west, east and south port budgets | 380 ps, 420 ps, 4 ns | in the SDC from the mean clock arrival; port skew 11 ps (func), 16 ps (shift) | sign-off sdc, clocks |
+| clock tree | built, sharp edges | latency 210 ps mean at SS, skew 28 ps, slew 28 ps; balanced after the macros, chains stitched along its leaves | sign-off clocks |
+| outline | about 1.5:1, 52% starting utilization | core 202.824 x 135.540 um (1.50:1), 52.0% at the floorplan, 56.4% routed; die 28,971 um2 against the goal of 28,972 | floorplan report, sign-off placement |
 | signal layers | M1 to M7, one M7 track in three kept free | met; 3,169 M7 positions, every third reserved | `make check-floorplan`, sign-off routing |
 | power grid | M8 and M9 | M9 straps are the supply pins; M8/M9 mesh over M7 straps, M2 rails, bank grids | `flow/pdn.tcl` |
-| static IR drop | at most 3% per rail | 1.79% (12.6 mV), estimate | sign-off ir |
-| SLVT share | at most 25% of cells | 19.4% (11,674 of 60,309) | `make check-vt` |
-| idle power | at most 14% of full load (TT) | 6.4% (1.86 of 28.96 mW of standard cells) | `make check-power` |
-| a third of groups enabled | at most 45% of full load | 41.2% (11.92 mW) | `make check-power` |
+| static IR drop | at most 3% per rail | 1.72% (12.0 mV) on VSS, 1.48% on VDD, estimate | sign-off ir |
+| SLVT share | at most 25% of cells | 23.5% (13,103 of 55,864) | `make check-vt` |
+| idle power | at most 14% of full load (TT) | 6.1% (1.77 of 28.98 mW of standard cells) | `make check-power` |
+| a third of groups enabled | at most 45% of full load | 40.9% (11.86 mW) | `make check-power` |
 | clock gating | at least 92% of flops | 97.8% (10,872 of 11,121) | `make check-gating` |
 | full scan | every flop but the synchronizers' | 11,105 scan flops in 16 chains, all shifted | `make check-scan-shift` |
 | throughput | at least 66.0 subcarriers/us | 66.42 | testbench workload run |
-| size | about 52,000 cells | 44,585 logic cells after synthesis; 60,309 placed with tree and hold buffers | sign-off size, placement |
+| size | about 52,000 cells | 44,585 logic cells after synthesis; 55,864 placed, with 3,586 hold buffers | sign-off size, placement |
 | DRC, LVS, routing | clean | 0 DRC violations, LVS pass, 0 router violations | sign-off drc, lvs, routing |
+| hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | `make views`; LEF and Liberty committed and rebuilt equal; models never read better than the block | sign-off rebuilt, `make check-view-timing`, `check-view-lef` |
 | function | testbench, coverage, mutants | 10 runs pass on RTL and netlists; 100% lines, 99.6% branches; mutants 93% and 95% | sign-off bench, gatesim, coverage, mutants |
 
 ## Building and testing
@@ -89,16 +99,18 @@ The test command, which CI runs first:
 
     signoff run signoff/orpiment_gob.toml --only lock,design,bench,coverage,mutants
 
-CI (`.ci/run`) then runs the flow through placement (`make ci-flow`), proves the placed netlist
-equal to the RTL (`make check-equivalence`), runs `signoff run --early` on the placed DEF and holds
-the placed design to the floorplan targets (`make check-floorplan`, and `make
-check-floorplan-case`, which must fail on a pin placed on the wrong edge).
+CI (`.ci/run`) then runs the flow through the clock tree (`make ci-flow`), proves the placed
+netlist equal to the RTL (`make check-equivalence`), runs `signoff run --early` on the placed DEF
+and holds the design with its stitched chains to the floorplan targets (`make check-floorplan`,
+and `make check-floorplan-case`, which must fail on a pin placed on the wrong edge).
 
 | target | what it does |
 |---|---|
-| `make synth`, `place`, `cts`, `route`, `final`, `gds` | the flow, one database per stage under `build/flow/` |
-| `make picture`, `picture-final`, `doc-picture` | pictures of the placed and the routed layout |
-| `make signoff` | the flow to GDS, then the whole sign-off run |
+| `make synth`, `place`, `cts`, `route`, `eco`, `final`, `gds` | the flow, one database per stage under `build/flow/` |
+| `make picture`, `picture-final`, `doc-picture`, `doc-units-picture` | pictures of the placed and the routed layout, and of the placed units in colour |
+| `make signoff` | the flow to GDS, the hand-off views, the whole sign-off run and the own checks (`RECORD=1` renews `runs/signoff.csv`) |
+| `make views`, `copy-views` | the hand-off views under `build/flow/views/`, and the copy of the LEF and Liberty into `views/` |
+| `make check-view-timing`, `check-view-lef` | the Liberty models' port timing against the routed block at SS and FF, and the LEF's pins and free tracks against the DEF |
 | `make check-power`, `check-gating`, `check-vt` | power ratios at TT, gated-flop share, SLVT share, utilization and the clock at the port registers |
 | `make check-scan-shift`, `check-xprop` | a shift through all 16 scan chains; a four-state run with no unknown control output after reset (`SCAN_NETLIST` and `XPROP_NETLIST` pick a netlist) |
 | `make check-lanes8` | every top-level testbench run but the workload at LANES = 8 |
@@ -122,5 +134,6 @@ its inputs changes.
 | `scripts/` | the project's own checks |
 | `tools/` | everything that names the tools or holds their options |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, integration notes |
+| `views/` | the committed LEF abstract and Liberty models, made by `make views copy-views` |
 | `runs/` | the run table, the run records and the recorded sign-off figures |
