@@ -9,9 +9,9 @@ fronthaul packer on its east edge. The register port, the clocks, the resets and
 are on the south edge. What the ports carry is described in the document Orpiment-GOB interface.
 These notes give what the team that places the block needs, and what each view rests on.
 
-Every figure below comes from the final layout of commit 5e82a74, built from a clean checkout by
-``make signoff``, and from the views made from that layout, unless the text names another run. The
-tables are kept so that they can be refreshed from the next final run.
+Every figure below comes from the final layout of commit 0a5336b, built from a clean checkout by
+``make signoff RECORD=1``, and from the views made from that layout, unless the text names another
+run. The tables are kept so that they can be refreshed from the next final run.
 
 
 Placement
@@ -186,7 +186,7 @@ The drops of the block and of the top level's grid add.
      - specification
    * - Drop inside the block
      - 1.72% (12.0 mV), on VSS
-     - the whole sign-off run of commit 5e82a74 (``make signoff RECORD=1`` from a clean checkout),
+     - the whole sign-off run of commit 0a5336b (``make signoff RECORD=1`` from a clean checkout),
        figure ir
    * - Left of the block's share
      - 1.28% (about 9.0 mV)
@@ -246,7 +246,7 @@ block's ``clk`` pin, or the port budgets lose the difference. The Liberty models
 insertion as clock tree path arcs on ``clk`` and ``pclk``, which a tree builder that reads them
 can balance against directly. Inside the block, sign-off read a register skew of 28 ps, and a
 skew of 11 ps among the registers on port paths in functional mode (the whole sign-off run of
-commit 5e82a74, ``make signoff RECORD=1`` from a clean checkout).
+commit 0a5336b, ``make signoff RECORD=1`` from a clean checkout).
 
 
 Constraints
@@ -258,7 +258,7 @@ without other files. The port delays include the mean arrival of their corner, g
 file's header. An input delay adds it to the budget, and an output delay subtracts it. The mean
 arrivals were taken with the clock pins undriven, as for the models. The block's own
 constraints drive the clock pins through BUFx2_ASAP7_75t_L, and with that driver sign-off read a
-mean of 210 ps at SS (the whole sign-off run of commit 5e82a74, ``make signoff RECORD=1`` from a
+mean of 210 ps at SS (the whole sign-off run of commit 0a5336b, ``make signoff RECORD=1`` from a
 clean checkout).
 
 The exceptions and case analysis come from the block's own constraints, for these reasons:
@@ -338,8 +338,8 @@ final netlist.
      - 75
      - yes
 
-The chain table was traced from the final netlist of commit 5e82a74, built from a clean checkout by
-``make signoff``. The chains hold 11,105 flops in all.
+The chain table was traced from the final netlist of commit 0a5336b, built from a clean checkout by
+``make signoff RECORD=1``. The chains hold 11,105 flops in all.
 
 
 Views

@@ -23,7 +23,7 @@ since, when the reset synchronizers gained two plain flops (`runs/`, record Rese
 clock edge). The outline is core 202.824 by 135.540 um and die 207.144 by 139.860 um. Every row of
 the design review (`doc/design_review.rst`) names the test or run that covers it.
 
-Since the previous release candidate (2e15fa9) the clock tree is balanced after the macros are
+Since the layout signed off at commit 2e15fa9, the clock tree is balanced after the macros are
 hung on it, the scan chains are stitched along its leaves, the repairs read slack as sign-off
 does, and an ECO stage closes hold on the routed layout (`runs/`, records 11 to 13). Skew fell
 from 59 to 28 ps, hold buffers from 8,035 to 3,586, and hold at FF rose from +6.5 to +10.5 ps.
