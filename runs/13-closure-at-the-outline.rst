@@ -4,9 +4,9 @@ Closure at the fixed outline
 The locked limits now bound the die at 28,972 um2, the outline frozen at RTL freeze (207.144 by
 139.860 um). This record covers the whole runs that closed the block at that outline with the
 changes of the records Clock tree balance and scan chains after the tree, and Flow timing against
-sign-off, and the ECO stage. Each run is ``make signoff RECORD=1`` in a clean clone of its commit,
-which builds every stage from synthesis to GDS at four threads, builds the hand-off views, runs
-the whole sign-off command with ``--record`` and then the project's own checks.
+sign-off, and the ECO stage. Each run is ``make signoff RECORD=1`` in a clean clone, which builds
+every stage from synthesis to GDS at four threads, builds the hand-off views, runs the whole
+sign-off command with ``--record`` and then the project's own checks.
 
 First run, commit 5e82a74
 -------------------------
@@ -21,7 +21,10 @@ Final run, commit 0a5336b
 -------------------------
 
 The flow is the same as in 5e82a74 but for the ECO's hold aim, and every stage up to the ECO gave
-the same database. The ECO stage added 84 hold buffers in one round and routed 172 nets again.
+the same database. The stages were built by ``make gds`` in a clean clone of 05690a0, the commit
+before 0a5336b, whose flow inputs are the same. The clone was then moved to 0a5336b, which adds
+only the views made from that layout, and ``make signoff RECORD=1`` found every stage's inputs
+unchanged. The ECO stage added 84 hold buffers in one round and routed 172 nets again.
 
 .. code-block:: text
 

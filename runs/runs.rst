@@ -167,6 +167,26 @@ One row for each run that decided something. Timing is in ps: setup at SS in fun
      - 0
      - 55,864 cells, 8,815 um2, 56.4%
      - Closure at the fixed outline
+   * - release 1.0, signoff run --release
+     - 74adc01 (layout of 0a5336b)
+     - sign-off
+     - +53.3
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 55,864 cells, 8,815 um2, 56.4%
+     - Release 1.0
+   * - release 1.0, make signoff from a fresh clone
+     - e5d29c1
+     - sign-off, own checks
+     - +53.3
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 55,864 cells, 8,815 um2, 56.4%
+     - Release 1.0
 
 Until the record Flow timing against sign-off, and the ECO stage, the router's own timer read
 setup about 50 ps worse than sign-off on the routed layouts, and hold within about 1 ps. Since

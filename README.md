@@ -14,11 +14,16 @@ doc-picture`).
 
 ## Status
 
-**Signed off at the fixed outline.** `make signoff RECORD=1` from a clean checkout of commit
-0a5336b rebuilt every stage from synthesis to GDS, built the hand-off views, and gave **SIGNOFF
-PASS** (29 checks passed, none pending) with the die-area goal of the locked limits, and every one
-of the project's own checks passed on its final netlist. The figures below come from that run,
-which also wrote `runs/signoff.csv`. The RTL was frozen at commit 05e93eb and has changed once
+**Release 1.0 is signed off** (tag `v1.0`). `signoff run --release` on the layout of commit
+0a5336b gave **SIGNOFF PASS** with 30 checks and nothing open, and `make signoff` from a fresh
+clone of commit e5d29c1 rebuilt every stage to the same DEF and netlist and passed again, own
+checks included (`runs/`, record Release 1.0).
+
+`make signoff RECORD=1` in a clean clone of commit 0a5336b, whose stages had been built from
+synthesis to GDS in the same clone at the commit before, built the hand-off views and gave
+**SIGNOFF PASS** (29 checks passed, none pending) with the die-area goal of the locked limits, and
+every one of the project's own checks passed on its final netlist. The figures below come from that
+run, which also wrote `runs/signoff.csv`. The RTL was frozen at commit 05e93eb and has changed once
 since, when the reset synchronizers gained two plain flops (`runs/`, record Reset assertion at a
 clock edge). The outline is core 202.824 by 135.540 um and die 207.144 by 139.860 um. Every row of
 the design review (`doc/design_review.rst`) names the test or run that covers it.
