@@ -143,6 +143,41 @@ the ECO's aim of 12 ps covers.
      - +59.8 ps
      - ``apb_pwrite`` to ``u_apb_regs.u_group_enable_gate.u_icg/ENA``
 
+The layout of da0783b, which equals that of 2e15fa9, read by group before the changes
+(sign-off with ``--only slack,clocks,electrical``):
+
+.. list-table:: Worst paths by group before, func mode
+   :header-rows: 1
+
+   * - group
+     - setup SS
+     - hold FF
+     - worst hold path
+   * - register to register
+     - +47.3 ps
+     - +6.5 ps
+     - ``u_iq_input.g_slot[0].slot_q[123]`` to ``u_ring.command_data[121]`` SI
+   * - input to register
+     - +117.1 ps
+     - +8.6 ps
+     - ``apb_pwdata[17]`` to ``u_apb_regs.group_enable[17]``
+   * - register to output
+     - +175.8 ps
+     - +35.0 ps
+     - ``apb_psel`` to ``apb_pslverr``
+   * - into the macros
+     - +324.6 ps
+     - +14.8 ps
+     - ``u_ring.command_data[20]`` to ring macro 1 ``wd_in[20]``
+   * - out of the macros
+     - +565.5 ps
+     - +142.5 ps
+     - bank 1 ``rdata_out[54]`` to ``data_q[54]``
+   * - clock-gate enables
+     - +182.1 ps
+     - +56.5 ps
+     - ``apb_pwrite`` to ``u_apb_regs.u_group_enable_gate.u_icg/ENA``
+
 In shift mode the worst hold is the same +10.5 ps, on the same input path, and setup has at least
 1.58 ns to spare (``apb_paddr`` to ``apb_pslverr``).
 
