@@ -218,3 +218,41 @@ check-equivalent-mutants-case: $(MUTANT_LIBERTY)
 	@test "$$(cat $(MUTANT_CASE_DIR)/$(MUTANT_CASE)/proof/result 2>/dev/null)" = "1 NOT-EQUIVALENT" \
 		|| { echo "FAIL check-equivalent-mutants-case: no difference was shown in $(MUTANT_CASE)"; exit 1; }
 	@echo "PASS check-equivalent-mutants-case: the check fails on $(MUTANT_CASE), as it must"
+
+# ECO stops
+# Each case must stop the ECO stage, run on a copy of the routed layout, with its own stop's message.
+# A case that passes, or ends in any other way, fails the check.
+ECO_STOP_DIR := build/stops
+ECO_STOP_LAYOUT ?= build/flow/route.odb
+ECO_STOP_CASES := hold setup limits
+ECO_STOP_SDC.hold := tests/cases/eco_stop_hold.sdc
+ECO_STOP_SDC.setup := constraints/func.sdc
+ECO_STOP_SDC.limits := constraints/func.sdc
+ECO_STOP_HOOKS.hold := $(FLOW_HOOKS)
+ECO_STOP_HOOKS.setup := tools/cases/eco_stop_setup
+ECO_STOP_HOOKS.limits := tools/cases/eco_stop_limits
+ECO_STOP_MESSAGE.hold := hold at FF misses by
+ECO_STOP_MESSAGE.setup := setup at SS went from
+ECO_STOP_MESSAGE.limits := (slew|capacitance|fanout)_violations rose from
+
+.PHONY: check-eco-stops-case $(addprefix check-eco-stop-,$(ECO_STOP_CASES))
+check-eco-stops-case: $(addprefix check-eco-stop-,$(ECO_STOP_CASES))
+	@echo "PASS check-eco-stops-case: each stop of the ECO stage fails on its own case, as it must"
+
+$(addprefix check-eco-stop-,$(ECO_STOP_CASES)): check-eco-stop-%:
+	@test -f $(ECO_STOP_LAYOUT) || { echo "FAIL check-eco-stop-$*: $(ECO_STOP_LAYOUT) is missing, run the flow first"; exit 1; }
+	@rm -rf $(ECO_STOP_DIR)/$* && mkdir -p $(ECO_STOP_DIR)/$*
+	@cp $(ECO_STOP_LAYOUT) $(ECO_STOP_DIR)/$*/route.odb
+	@log=$(ECO_STOP_DIR)/$*/eco.log; \
+	start=$$SECONDS; \
+	FLOW_BUILD_DIR=$(ECO_STOP_DIR)/$* FLOW_THREADS=$(CHECK_THREADS) FLOW_HOOKS=$(ECO_STOP_HOOKS.$*) PLATFORM_DIR=$(PLATFORM_DIR) \
+		FLOW_SDC=$(ECO_STOP_SDC.$*) $(call layout_command,flow/eco.tcl) > $$log 2>&1; \
+	status=$$?; \
+	seconds=$$((SECONDS - start)); \
+	stop="$$(grep '^FLOW-FAIL: ' $$log)"; \
+	if [ $$status -eq 0 ]; then \
+		echo "FAIL check-eco-stop-$*: the stage passed in $$seconds s, see $$log"; exit 1; \
+	elif [ $$status -ne 1 ] || ! grep -qE '^FLOW-FAIL: $(ECO_STOP_MESSAGE.$*)' <<< "$$stop"; then \
+		echo "FAIL check-eco-stop-$*: the stage ended with status $$status and '$${stop:-no stop message}' after $$seconds s, see $$log"; exit 1; \
+	fi; \
+	echo "PASS check-eco-stop-$*: $${stop#FLOW-FAIL: } ($$seconds s)"

@@ -194,3 +194,86 @@ check-lanes8-case: $(LANES8_SOURCES)
 	@grep -qE '^ERROR .*(workload rate|watchdog)' $(LANES8_CASE_DIR)/workload.log \
 		|| { echo "FAIL check-lanes8-case: the workload run failed for another reason, see $(LANES8_CASE_DIR)/workload.log"; exit 1; }
 	@echo "PASS check-lanes8-case: the workload run fails at LANES = 8, as it must"
+
+# Bad inputs of the release 1.1 testbench
+# Each case patches its own copy of the ECO tree and runs one bench run,
+# which must fail with the bench's own message for that fault. The same
+# runs go first on an unpatched copy and must pass there, or a failing case
+# would prove nothing. The tree's build/ link is left out of every copy.
+ECO_BENCH_TREE ?= build/eco/tree
+ECO_BENCH_DIR := build/checks/eco_bench_cases
+ECO_BENCH_TIMEOUT := 120
+ECO_BENCH_CASES := eco_index_power_bit21 eco_rank1_power eco_empty_power eco_rank_power_plain_waves
+
+# Runs and expected lines
+# A run takes commas for spaces, and every pattern must match a line of the
+# case's log. index_power_wrong matches an index beat of the given run that
+# differs from the model in its power alone.
+index_power_wrong = '\($(1)\): index beat [0-9]+: got group ([0-9]+) power [0-9]+( last|) (\[[ 0-9]+\]) \([0-9a-f]+\), expected group \1 power [0-9]+\2 \3$$'
+
+ECO_BENCH_RUN_eco_index_power_bit21 = +test=rank_power
+ECO_BENCH_EXPECT_eco_index_power_bit21 = $(call index_power_wrong,rank_power) \
+	'\(rank_power\): no rank-0 power with bit 21 set$$'
+
+ECO_BENCH_RUN_eco_rank1_power = +test=short
+ECO_BENCH_EXPECT_eco_rank1_power = $(call index_power_wrong,short)
+
+ECO_BENCH_RUN_eco_empty_power = +test=rank_power
+ECO_BENCH_EXPECT_eco_empty_power = \
+	'\(rank_power\): index beat [0-9]+: got group ([0-9]+) empty power [1-9][0-9]*( last|) (\[[ 0-9]+\]) \([0-9a-f]+\), expected group \1 empty power 0\2 \3$$'
+
+ECO_BENCH_RUN_eco_rank_power_plain_waves = +test=rank_power
+ECO_BENCH_EXPECT_eco_rank_power_plain_waves = \
+	'\(rank_power\): no group with a tie at rank 0 and a nonzero power$$' \
+	'\(rank_power\): no group under [0-9]+ subcarriers$$' \
+	'\(rank_power\): no empty index beat$$' \
+	'\(rank_power\): no rank-0 power with bit 21 set$$'
+
+ECO_BENCH_RUNS = $(sort $(foreach case,$(ECO_BENCH_CASES),$(ECO_BENCH_RUN_$(case))))
+
+# Arguments: tree copy, plusargs, log. Sources and top come from the copy's
+# own design.json, in the order of check-lanes8, at the default LANES.
+eco_bench_sim = ( cd $(1) && arguments=$$(python3 -c 'import json; design = json.load(open("design.json")); \
+	print(" ".join(["--top", design["bench"]["top"], "sim/ICGx1_ASAP7_75t_L.v", "sim/AO22x1_ASAP7_75t_L.v"] \
+	+ ["sim/%s.v" % macro for macro in design["macros"]] + design["files"] + design["bench"]["files"]))') \
+	&& timeout -k 10 $(ECO_BENCH_TIMEOUT) $(SIM) $$arguments $(2) ) > $(3) 2>&1
+
+.PHONY: check-eco-bench-cases
+check-eco-bench-cases:
+	@test -f $(ECO_BENCH_TREE)/design.json \
+		|| { echo "FAIL check-eco-bench-cases: $(ECO_BENCH_TREE) is missing, the ECO tree must be made first (make eco-tree)"; exit 1; }
+	@rm -rf $(ECO_BENCH_DIR) && mkdir -p $(ECO_BENCH_DIR)
+
+	@rsync -a --exclude=/build $(ECO_BENCH_TREE)/ $(ECO_BENCH_DIR)/unpatched/
+	@failed=0; \
+	for run in $(ECO_BENCH_RUNS); do \
+		plusargs=$$(echo $$run | tr , ' '); \
+		log=$(ECO_BENCH_DIR)/unpatched_$$(echo $$run | tr -d '+=' | tr , _).log; \
+		if $(call eco_bench_sim,$(ECO_BENCH_DIR)/unpatched,$$plusargs,$$log) && grep -q '^BENCH PASS' $$log; then \
+			echo "PASS $$plusargs on the unpatched tree"; \
+		else \
+			echo "FAIL $$plusargs on the unpatched tree, see $$log"; failed=1; \
+		fi; \
+	done; \
+	test $$failed -eq 0 || { echo "FAIL check-eco-bench-cases: the chosen runs must pass without a case"; exit 1; }
+
+	@bench_case() { \
+		name=$$1; plusargs=$$(echo $$2 | tr , ' '); shift 2; \
+		copy=$(ECO_BENCH_DIR)/$$name; log=$(ECO_BENCH_DIR)/$$name.log; \
+		rsync -a --exclude=/build $(ECO_BENCH_TREE)/ $$copy/; \
+		patch -s -p1 --forward --batch -d $$copy < tests/cases/$$name.patch > $(ECO_BENCH_DIR)/$$name.patch.log 2>&1 \
+			|| { echo "FAIL $$name: the patch does not apply, see $(ECO_BENCH_DIR)/$$name.patch.log"; return 1; }; \
+		$(call eco_bench_sim,$$copy,$$plusargs,$$log); status=$$?; \
+		if [ $$status -eq 124 ]; then echo "FAIL $$name: $$plusargs timed out after $(ECO_BENCH_TIMEOUT) s"; return 1; fi; \
+		if [ $$status -eq 0 ] || grep -q '^BENCH PASS' $$log; then echo "FAIL $$name: $$plusargs passed with the case applied"; return 1; fi; \
+		grep -q '^BENCH FAIL' $$log || { echo "FAIL $$name: $$plusargs ended without the bench's verdict, see $$log"; return 1; }; \
+		for pattern in "$$@"; do \
+			grep -qE "$$pattern" $$log || { echo "FAIL $$name: $$plusargs failed for another reason, no line like $$pattern in $$log"; return 1; }; \
+		done; \
+		echo "PASS $$name: $$plusargs fails as it must"; \
+		grep -m 1 -E "$$1" $$log | cut -c 1-160; \
+	}; \
+	failed=0; \
+	$(foreach case,$(ECO_BENCH_CASES),bench_case $(case) $(ECO_BENCH_RUN_$(case)) $(ECO_BENCH_EXPECT_$(case)) || failed=$$((failed + 1));) \
+	test $$failed -eq 0 || { echo "FAIL check-eco-bench-cases: $$failed of $(words $(ECO_BENCH_CASES)) cases"; exit 1; }
+	@echo "PASS check-eco-bench-cases: every case fails its run with the expected error"

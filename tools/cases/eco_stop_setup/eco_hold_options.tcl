@@ -1,0 +1,10 @@
+# The ECO's hold hook with a leakage edit in front: every SLVT cell goes to its LVT twin to bring the
+# SLVT share down. The paths that synthesis and repair closed with SLVT cells then miss at SS, so the
+# stage must stop on setup at SS.
+
+# Leakage edit
+foreach cell [get_cells -filter "ref_name =~ *_SL"] {
+    replace_cell $cell [regsub {_SL$} [get_property $cell ref_name] _L]
+}
+
+lappend hold_options -hold_missed_only
