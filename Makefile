@@ -4,7 +4,9 @@ SHELL := bash
 .DEFAULT_GOAL := all
 
 FLOW_DIR := build/flow
-LOG_DIR := $(FLOW_DIR)/logs
+ECO_DIR := build/eco
+ECO_TREE := $(ECO_DIR)/tree
+ECO_FLOW := $(ECO_DIR)/flow
 THREADS ?= 4
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LANES ?=
@@ -30,9 +32,9 @@ export PLATFORM_DIR
 # changes. The hash of both is kept beside the output as OUTPUT.inputs.
 # Arguments: output, inputs, command.
 define stage
-	@mkdir -p $(FLOW_DIR)/reports $(LOG_DIR)
+	@mkdir -p $(dir $(1))reports $(dir $(1))logs
 	@hash=$$({ sha256sum $(2) | cut -d' ' -f1; echo "$(3)"; } | sha256sum | cut -d' ' -f1); \
-	log=$(LOG_DIR)/$(notdir $(1)).log; \
+	log=$(dir $(1))logs/$(notdir $(1)).log; \
 	if [ -e $(1) ] && [ "$$(cat $(1).inputs 2>/dev/null)" = "$$hash" ]; then \
 		echo "$(1): inputs unchanged"; \
 	else \
@@ -142,12 +144,15 @@ doc-units-picture: $(FLOW_DIR)/placed.def
 
 # Sign-off reads the synthesized netlist, the final DEF and the GDS, holds
 # the committed views to those that make views builds, and runs for about
-# 30 minutes. Its report is in build/signoff.
-# RECORD=1 renews runs/signoff.csv from the run.
-signoff: $(FLOW_DIR)/final.gds
+# 30 minutes for each release. Its reports are in build/signoff.
+# RECORD=1 renews both releases' rows of runs/signoff.csv.
+signoff: $(FLOW_DIR)/final.gds $(ECO_FLOW)/final.gds
 	$(MAKE) views
 	signoff run signoff/orpiment_gob.toml $(if $(RECORD),--record)
 	$(MAKE) own-checks
+	$(MAKE) eco-views
+	signoff run signoff/orpiment_gob_eco.toml $(if $(RECORD),--record)
+	$(MAKE) eco-own-checks
 
 # The project's own checks of the targets that sign-off does not measure,
 # on the final netlist
@@ -259,3 +264,82 @@ check-view-lef-case: views
 	@grep -q '^FAIL reserved tracks: the LEF obstructs' $(VIEW_LEF_CASE_DIR)/blocked_track.log \
 		|| { echo "FAIL check-view-lef-case: the obstructed track was not named"; exit 1; }
 	@echo "PASS check-view-lef-case: the check fails on the moved pin and on the obstructed track, as it must"
+
+# Release 1.1
+# Release 1.1 is a functional ECO on release 1.0's final database. Its RTL,
+# model and testbench are release 1.0's with the patches in eco/, applied
+# to a copy of the tree, and its layout is built in a flow folder of its
+# own. Inside the copy, build/flow is that folder, so the own checks and
+# views of the copy judge release 1.1.
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_TREE_FILES := Makefile design.json constraints doc flow model rtl scripts signoff sim tb tests tools views
+
+.PHONY: eco-tree
+eco-tree:
+	@rm -rf $(ECO_TREE) && mkdir -p $(ECO_TREE)/build $(ECO_FLOW)
+	@cp -r $(ECO_TREE_FILES) $(ECO_TREE)/
+	@for patch in $(ECO_PATCHES); do \
+		patch -s -p1 -d $(ECO_TREE) < $$patch || { echo "FAIL: $$patch does not apply"; exit 1; }; \
+	done
+	@ln -s ../../flow $(ECO_TREE)/build/flow
+	@python3 flow/eco_design.py $(ECO_TREE)/design.json $(ECO_TREE) > $(ECO_DIR)/design.json
+	@echo "$(ECO_TREE): release 1.0 with $(words $(ECO_PATCHES)) patches"
+
+ECO_RTL_FILES = $(addprefix $(ECO_TREE)/,$(RTL_FILES))
+ECO_START := $(FLOW_DIR)/final.odb
+ECO_INSERTED_PORTS := scan_out*
+
+$(ECO_FLOW)/synth.v: eco-tree FORCE
+	$(call stage,$@,$(ECO_RTL_FILES) $(SDC_FILES) $(SETTINGS) $(TOOL_FILES),FLOW_BUILD_DIR=$(ECO_FLOW) FLOW_RTL="$(ECO_RTL_FILES)" FLOW_SDC=$(FUNC_SDC) FLOW_LANES=$(LANES) FLOW_NETLIST=$@ FLOW_REPORTS=$(ECO_FLOW)/reports FLOW_STAGES=$(ECO_FLOW)/synth_stages $(synth_command))
+
+# The patch: the new registers' fan-in cones and the changed port drivers,
+# taken from the patched netlist against release 1.0's final netlist
+$(ECO_FLOW)/patch.tcl: $(ECO_FLOW)/synth.v $(FLOW_DIR)/final.def FORCE
+	$(call stage,$@,$(ECO_FLOW)/synth.v $(FLOW_DIR)/final.v flow/eco_patch.py,python3 flow/eco_patch.py --synth $(ECO_FLOW)/synth.v --start $(FLOW_DIR)/final.v --inserted '$(ECO_INSERTED_PORTS)' --output $@)
+
+# The new cells, placed in free sites with every start cell locked, on
+# their registers' clock leaves and in the nearest scan chain, routed
+$(ECO_FLOW)/route.odb: $(ECO_FLOW)/patch.tcl FORCE
+	$(call stage,$@,$(ECO_START) $< flow/functional_eco.tcl $(SDC_FILES) $(SETTINGS) $(TOOL_FILES),FLOW_BUILD_DIR=$(ECO_FLOW) FLOW_ECO_START=$(ECO_START) FLOW_ECO_PATCH=$< FLOW_SDC=$(FUNC_SDC) $(call layout_command,flow/functional_eco.tcl))
+
+# Hold and limits on the extracted layout, and the final stage, as for
+# release 1.0
+$(ECO_FLOW)/eco.odb: $(ECO_FLOW)/route.odb FORCE
+	$(call stage,$@,$< flow/eco.tcl $(SDC_FILES) $(SETTINGS) $(TOOL_FILES),FLOW_BUILD_DIR=$(ECO_FLOW) FLOW_SDC=$(FUNC_SDC) $(call layout_command,flow/eco.tcl))
+
+$(ECO_FLOW)/final.def: $(ECO_FLOW)/eco.odb FORCE
+	$(call stage,$@,$< flow/final.tcl $(SDC_FILES) $(SETTINGS) $(TOOL_FILES),FLOW_BUILD_DIR=$(ECO_FLOW) FLOW_SDC=$(FUNC_SDC) $(call layout_command,flow/final.tcl))
+
+$(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.def FORCE
+	$(call stage,$@,$< flow/gds.py,$(GDS_MERGE) flow/gds.py --def $< --top $(call design_field,top) \
+		--technology $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(CELL_LEF) --gds $(CELL_GDS) \
+		--allow-empty '$(GDS_ALLOW_EMPTY)' --work $(ECO_FLOW)/klayout --output $@)
+
+$(ECO_FLOW)/final.png: $(ECO_FLOW)/final.def FORCE
+	$(call stage,$@,$< flow/picture.tcl $(SETTINGS),FLOW_BUILD_DIR=$(ECO_FLOW) FLOW_PICTURE=final $(call picture_command,flow/picture.tcl))
+
+.PHONY: eco-synth eco-patch eco-layout eco-gds eco-views eco-copy-views eco-own-checks
+eco-synth: $(ECO_FLOW)/synth.v
+eco-patch: $(ECO_FLOW)/patch.tcl
+eco-layout: $(ECO_FLOW)/route.odb
+eco-gds: $(ECO_FLOW)/final.gds
+
+# Views and own checks of release 1.1 run in the patched tree, where
+# build/flow is the ECO's flow folder. Its abstract must equal release
+# 1.0's, which sign-off holds it to, and its Liberty files are committed
+# under views/release-1.1.
+ECO_VIEWS := views/release-1.1
+
+eco-views:
+	$(MAKE) -C $(ECO_TREE) views
+
+eco-copy-views: eco-views
+	@mkdir -p $(ECO_VIEWS)
+	cp $(foreach corner,$(VIEW_CORNERS),$(ECO_FLOW)/views/$(VIEW_TOP)_$(corner).lib) $(ECO_VIEWS)/
+
+eco-own-checks:
+	$(MAKE) -C $(ECO_TREE) check-scan-shift SCAN_NETLIST=build/flow/final.v
+	$(MAKE) -C $(ECO_TREE) check-xprop
+	$(MAKE) -C $(ECO_TREE) check-xprop XPROP_NETLIST=build/flow/final.v
+	$(MAKE) -C $(ECO_TREE) check-power check-gating check-vt
+	$(MAKE) -C $(ECO_TREE) check-view-timing check-view-lef

@@ -8,8 +8,10 @@ fix now in the design and the test or run that covers each finding. Rows R10 to 
 faults found in the design after that review, by the testbenches, synthesis and the sign-off
 checks. Rows S1 to S5 are cases from a second reading of the plan against the requirements, each
 run as a directed test on the design as it stood. Four of them the design already handled, and
-one (S2) needed a change. Testbench runs are given by their names as ``+test=NAME`` runs of the
-top-level testbench, and flow runs by the titles of their run records.
+one (S2) needed a change. Rows E1 to E3 are the review findings of release 1.1, whose one change
+puts the rank-0 power into bits [123:102] of the index beat, and rows E4 to E7 are the cases of
+that field which release 1.1's testbench must see. Testbench runs are given by their names as
+``+test=NAME`` runs of the top-level testbench, and flow runs by the titles of their run records.
 
 .. list-table::
    :header-rows: 1
@@ -247,6 +249,60 @@ top-level testbench, and flow runs by the titles of their run records.
      - short (the index stream stalled alone for 4,000 cycles with the beam sink ready), with the
        testbench checking in every cycle that a group's first beam beat comes at least four
        cycles after its index beat was accepted
+   * - E1
+     - In release 1.0 the reserved bits [127:102] of ``m_index_tdata`` are driven by port buffers
+       from a tie cell. An ECO that took only the fan-in cones of the new registers would leave
+       those buffers in place, and bits [123:102] would stay 0.
+     - serious
+     - The ECO also reconnects every output port whose driver changed, so that bits [123:102]
+       come from the new index-register flops and only bits [127:124] stay on the tie cell.
+     - The equivalence check and the testbench on the ECO's netlist
+   * - E2
+     - The new index-register flops drive output ports, and the new result-register flops feed
+       them, so sign-off holds their clock within the port skew bound. Behind a clock gate of
+       their own they would no longer be clocked with the registers they extend.
+     - serious
+     - Each new flop goes on the gated clock net of the register it extends, the sorter's result
+       register or the gather's index register. Both load with the same enables as before, so
+       no new gate is needed.
+     - Sign-off's clocks check on the ECO's layout
+   * - E3
+     - The field adds a path from the sorter's list in the north-east corner to the gather's index
+       register, and new paths from that register to the ports.
+     - minor
+     - These paths must meet setup at SS and hold at FF with the same margins as release 1.0.
+     - The worst paths by group in the ECO's run record
+   * - E4
+     - Two beams tie for rank 0 at a nonzero power. The lower index must take rank 0, and the
+       field must carry its power.
+     - serious
+     - Already handled. The sorter's key orders a tie by index, and the result register takes the
+       power of list entry 0.
+     - rank_power (twin beams, one wave on an even beam of each polarization with the same
+       amplitude, so the two sums are equal), which fails if it sees no such group
+   * - E5
+     - A group of fewer than 48 subcarriers, such as the last group of a symbol, must report the
+       power of its own subcarriers only.
+     - serious
+     - Already handled. The first subcarrier of a group is written to its slot without an add, so
+       the slot holds nothing of an earlier group.
+     - rank_power (last groups of 5 to 40 subcarriers), which fails if it sees none, and short
+   * - E6
+     - An empty index beat must carry 0 in the field, also when the sorter's result register
+       still holds the power of the previous group.
+     - serious
+     - The gather's index register loads 0 into the field for an empty beat, as it does for the
+       ranks.
+     - rank_power (a disabled last group right after a group of nonzero power), which fails if it
+       sees no empty beat, and partial
+   * - E7
+     - A group at the top of the range sets bit 21 of the field, the highest bit that a group of
+       48 subcarriers can reach.
+     - serious
+     - Already handled. The field takes bits [21:0] of the 32-bit sum, and a group stays below
+       2\ :sup:`22`.
+     - rank_power (full-scale beams, a plane wave at 45 degrees along one beam in both
+       polarizations), which fails if no rank-0 power sets bit 21
 
 The plan's review found nothing against the pin counts, the macro data, the accumulator's six-cycle
 limit, the room for hold buffers in the pin channels, or the power-ratio and gating targets. It

@@ -256,7 +256,10 @@ where a symbol ends on a group that sends no beams (see Empty index beats).
      - Group number
    * - [101]
      - Empty. 1 when no beams follow, and then bits [95:0] are 0.
-   * - [127:102]
+   * - [123:102]
+     - Rank-0 power, bits [21:0] of the accumulated power of the beam at rank 0, and 0 in an
+       empty beat. Added in release 1.1 (see Rank-0 power), and 0 in release 1.0.
+   * - [127:124]
      - 0
 
 ``m_index_tlast`` is 1 on the beat of the group that ends its symbol. The stream carries at most
@@ -265,6 +268,27 @@ one beat every two cycles.
 A beam index is n = 8 kx + ky, where kx and ky are the horizontal and vertical spatial
 frequencies of the 8x8 beam grid. The ranking and its tie rule are specified in the document
 Orpiment-GOB specification, section Numerics.
+
+Rank-0 power
+------------
+
+Release 1.1 adds the rank-0 power to the index beat. The field holds the low 22 bits of the
+32-bit sum that the sorter ranked first, which is the sum over the group's subcarriers of
+I8\ :sup:`2` + Q8\ :sup:`2` of that beam in both polarizations (see the document Orpiment-GOB
+specification, section Numerics). A subcarrier adds at most 2 x 2 x 128\ :sup:`2` = 65,536, so a
+group of 48 reaches at most 3,145,728, which is below 2\ :sup:`22`. The field therefore holds
+every value that can occur, and nothing is lost by taking the low bits.
+
+When two beams tie for rank 0, the lower index takes rank 0, as for every other rank, and the
+field carries their common power.
+
+The top of the range is reached with a group of 48 subcarriers whose only signal is a full-scale
+plane wave at 45 degrees along one beam, in both polarizations. I and Q of that beam saturate,
+each subcarrier adds close to 65,536, and the field reads about 3,100,000, with bit 21 set.
+
+In release 1.0 bits [127:102] are 0. Release 1.1 changes nothing else: the ports, the registers,
+the other bits of both streams, the ordering rules and the cycle of every beat stay as they were.
+A core reset drops the field together with the rest of the group.
 
 
 Beam stream
@@ -502,8 +526,8 @@ Empty index beats
 -----------------
 
 A symbol can end on a group that sends no beams. In each such case an empty index beat (bit 101
-set, bits [95:0] zero) is sent with ``m_index_tlast`` = 1, in group order, and no beam beats
-follow it.
+set, bits [95:0] zero, and in release 1.1 the rank-0 power zero as well) is sent with
+``m_index_tlast`` = 1, in group order, and no beam beats follow it.
 
 - The group that ends the symbol is disabled. The group field is that group's number.
 - The symbol ends, by ``s_iq_tuser``, by an early ``s_iq_tlast`` or at the end of an

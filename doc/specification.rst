@@ -285,7 +285,8 @@ a small negative value counts as -1 and not 0. The worked example below shows th
 Beam powers are added over the subcarriers of a group into 32-bit unsigned accumulators that
 saturate at 2\ :sup:`32` - 1. A group of 48 subcarriers reaches at most 48 x 65536 = 3,145,728,
 so the saturation that the statement of work asks for cannot be reached in operation. It is
-kept, and its coverage is excluded for that reason.
+kept, and its coverage is excluded for that reason. The same bound is below 2\ :sup:`22`, which
+is why release 1.1 can send the rank-0 power in 22 bits of the index beat without loss.
 
 At the end of a group the sorter picks the 16 beams with the largest key {acc[31:0], ~n[5:0]},
 compared strictly. Rank 0 is the strongest. Because the inverted index makes every key distinct,
@@ -558,6 +559,12 @@ strongest first, wait in the sorter's result register until the gather takes the
 with the group's index beat. Meanwhile the sorter can read and insert the next group, but it
 finishes that sort only once the result register is free.
 
+Release 1.1 adds the rank-0 power to the result register. At the edge that ends a sort, the
+register takes bits [21:0] of list entry 0's power together with the indices, before the list
+is cleared. The 22 new flops sit on the result register's gated clock and load with its enable,
+so they hold their value while the gather waits, just as the indices do. Release 1.0's result
+register holds the slot and the indices only.
+
 
 Pass 2 and the gather
 =====================
@@ -589,6 +596,15 @@ The index beat of a group goes out before the group's first beam beat. The gathe
 beats that have been accepted, and it stages the first beat of a group only when that count is
 above zero. An empty index beat needs no selection and is sent as soon as it reaches the head of
 the descriptor queue.
+
+The index register is loaded when a selection is taken or an empty beat is formed. It takes the
+ranks and the group number, and in release 1.1 also the rank-0 power from the sorter's result
+register. For an empty beat it loads zeros in place of the ranks and the power, because the
+result register may still hold the previous group's values. The beat goes to the port straight
+from these flops. From bit 127 down, release 1.1 sends 4 zero bits, the power (22 bits), the
+empty flag, the group number (5 bits) and the ranks (96 bits). Release 1.0 sends 26 zero bits in
+place of the first two fields. The document Orpiment-GOB interface, section Index stream, gives
+the bits, and its section Rank-0 power describes the field.
 
 
 Ring
@@ -1188,3 +1204,10 @@ accepted. The idle and partial runs, against the workload run, give the two powe
 share of gated flops. Unit testbenches check the transform against the direct sums, the accumulator and sorter against a
 model of the sums and the top 16, the register block with both crossings and both resets, and
 the wrappers. The document Orpiment-GOB design review lists which run covers each finding.
+
+Release 1.1's testbench compares every index beat with the model in all 128 bits, so every run
+checks the rank-0 power. It adds the run rank_power for the edges of the field: groups with one
+full-scale beam, whose power sets bit 21, groups with two beams that tie for rank 0 at a nonzero
+power, groups of fewer than 48 subcarriers, and empty beats that follow a beat of nonzero power.
+Every run prints how many checked index beats of each of these four kinds it saw, and rank_power
+fails if any of the four counts is zero.
