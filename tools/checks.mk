@@ -256,3 +256,29 @@ $(addprefix check-eco-stop-,$(ECO_STOP_CASES)): check-eco-stop-%:
 		echo "FAIL check-eco-stop-$*: the stage ended with status $$status and '$${stop:-no stop message}' after $$seconds s, see $$log"; exit 1; \
 	fi; \
 	echo "PASS check-eco-stop-$*: $${stop#FLOW-FAIL: } ($$seconds s)"
+
+# The functional ECO must route again when the router stops on a pin without an access point. The case's
+# hook makes the router stop so once, on a pin of a net that the patch did not change.
+ECO_PIN_ACCESS_DIR := build/stops/pin_access
+ECO_PIN_ACCESS_PATCH ?= build/eco/flow/patch.tcl
+ECO_PIN_ACCESS_HOOKS ?= tools/cases/eco_pin_access
+
+.PHONY: check-eco-pin-access-case
+check-eco-pin-access-case:
+	@test -f $(ECO_PIN_ACCESS_PATCH) || { echo "FAIL check-eco-pin-access-case: $(ECO_PIN_ACCESS_PATCH) is missing, run make eco-patch"; exit 1; }
+	@rm -rf $(ECO_PIN_ACCESS_DIR) && mkdir -p $(ECO_PIN_ACCESS_DIR)
+	@log=$(ECO_PIN_ACCESS_DIR)/functional_eco.log; \
+	start=$$SECONDS; \
+	FLOW_BUILD_DIR=$(ECO_PIN_ACCESS_DIR) FLOW_THREADS=$(CHECK_THREADS) FLOW_HOOKS=$(ECO_PIN_ACCESS_HOOKS) PLATFORM_DIR=$(PLATFORM_DIR) \
+		FLOW_ECO_START=build/flow/final.odb FLOW_ECO_PATCH=$(ECO_PIN_ACCESS_PATCH) FLOW_SDC=constraints/func.sdc \
+		$(call layout_command,flow/functional_eco.tcl) > $$log 2>&1; \
+	status=$$?; \
+	grep -E '^pin access case:|^eco: the router stopped' $$log; \
+	if [ $$status -ne 0 ]; then \
+		echo "FAIL check-eco-pin-access-case: the stage ended with status $$status after $$((SECONDS - start)) s, see $$log"; exit 1; \
+	fi; \
+	grep -q '^pin access case: the router will stop once on ' $$log \
+		|| { echo "FAIL check-eco-pin-access-case: the case's hook did not run, see $$log"; exit 1; }; \
+	grep -q '^eco: the router stopped on a pin without access, attempt 1, wires of 1 nets removed' $$log \
+		|| { echo "FAIL check-eco-pin-access-case: the stage did not remove the named net's wires, see $$log"; exit 1; }; \
+	echo "PASS check-eco-pin-access-case: the stage routed again after the stop ($$((SECONDS - start)) s)"
