@@ -468,8 +468,10 @@ check_supply_pins
 
 # Routing
 # The router takes every net whose pins changed. It can stop on a pin
-# without an access point (DRT-1231) on a net that was not changed; that
-# net's wires then go too and the router runs again.
+# without an access point (DRT-1231) on a net that was not changed. That
+# net's wires then go too, and the router runs again. Where the message
+# names no pin, the wires of every net on a cell within 5 um of a new cell
+# go instead.
 set touched {}
 dict for {name entry} [net_pins] {
     if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $entry} continue
@@ -481,7 +483,29 @@ dict for {name entry} [net_pins] {
 }
 global_route -end_incremental
 
+proc nets_near_new_cells {reach} {
+    global new_cells
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set box [$inst getBBox]
+        foreach new $new_cells {
+            set new_box [$new getBBox]
+            if {[$box xMax] + $reach < [$new_box xMin] || [$new_box xMax] + $reach < [$box xMin]
+                || [$box yMax] + $reach < [$new_box yMin] || [$new_box yMax] + $reach < [$box yMin]} continue
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                    lappend found $net
+                }
+            }
+            break
+        }
+    }
+    return $found
+}
+
 set rerouted $touched
+run_hook functional_eco_route
 for {set attempt 1} {1} {incr attempt} {
     if {![catch {detailed_route -output_drc $build_dir/reports/functional_eco_drc.rpt -droute_end_iter $droute_end_iter -verbose 1} message]} {
         break
@@ -491,21 +515,21 @@ for {set attempt 1} {1} {incr attempt} {
     }
     set stuck {}
     foreach word [regexp -all -inline {[^\s,:'"()]+} $message] {
-        set iterm [$block findITerm $word]
+        set iterm [$block findITerm [string trimright $word .]]
         if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
             lappend stuck [$iterm getNet]
         }
     }
     if {![llength $stuck]} {
-        fail "detailed routing stopped on a pin that the message does not name: $message"
+        set stuck [nets_near_new_cells 5000]
     }
     foreach net [lsort -unique $stuck] {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
         lappend rerouted [$net getName]
-        puts "eco: router retry $attempt, wires of [$net getName] removed"
     }
+    puts "eco: the router stopped on a pin without access, attempt $attempt, wires of [llength [lsort -unique $stuck]] nets removed"
 }
 
 # Start cells must stay where they were.
