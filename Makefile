@@ -150,7 +150,6 @@ signoff: $(FLOW_DIR)/final.gds $(ECO_FLOW)/final.gds
 	$(MAKE) views
 	signoff run signoff/orpiment_gob.toml $(if $(RECORD),--record)
 	$(MAKE) own-checks
-	$(MAKE) eco-views
 	signoff run signoff/orpiment_gob_eco.toml $(if $(RECORD),--record)
 	$(MAKE) eco-own-checks
 
@@ -210,12 +209,13 @@ $(VIEWS_DIR)/$(VIEW_TOP).gds: FORCE
 	@mkdir -p $(@D)
 	cp $(FLOW_DIR)/final.gds $@
 
-views: $(VIEW_FILES)
+# Once release 1.1's layout exists, its views are built too.
+views: $(VIEW_FILES) $(if $(wildcard $(ECO_FLOW)/final.odb),eco-views)
 
 # The abstract and the Liberty files are committed under views/, and
 # sign-off compares them with a fresh build.
 .PHONY: copy-views check-view-timing check-view-timing-case check-view-lef check-view-lef-case
-copy-views: views
+copy-views: views $(if $(wildcard $(ECO_FLOW)/final.odb),eco-copy-views)
 	@mkdir -p views
 	cp $(VIEWS_DIR)/$(VIEW_TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(VIEW_TOP)_$(corner).lib) views/
 
