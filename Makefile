@@ -343,3 +343,14 @@ eco-own-checks:
 	$(MAKE) -C $(ECO_TREE) check-xprop XPROP_NETLIST=build/flow/final.v
 	$(MAKE) -C $(ECO_TREE) check-power check-gating check-vt
 	$(MAKE) -C $(ECO_TREE) check-view-timing check-view-lef
+
+# Release 1.1's new cells over release 1.0's layout, drawn from the ECO's
+# final DEF as it stands. The DEF is never rebuilt for the picture.
+ECO_PICTURE_DIR := build/picture_eco
+
+.PHONY: doc-eco-picture
+doc-eco-picture:
+	@test -s $(ECO_FLOW)/final.def || { echo "doc-eco-picture: no $(ECO_FLOW)/final.def, run the layout ECO first"; exit 1; }
+	@mkdir -p $(ECO_PICTURE_DIR)
+	set -o pipefail; $(PICTURE_PYTHON) flow/eco_picture.py $(ECO_FLOW)/final.def $(ECO_FLOW)/reports/functional_eco.txt doc/eco.png \
+		| tee $(ECO_PICTURE_DIR)/eco_picture.log
