@@ -1,10 +1,4 @@
-# The ECO's hold hook with a leakage edit in front: every SLVT cell goes to its LVT twin to bring the
-# SLVT share down. The paths that synthesis and repair closed with SLVT cells then miss at SS, so the
-# stage must stop on setup at SS.
+# The ECO stage's own hold hook, run after the edit of the case tests/cases/eco_stop_setup.tcl
 
-# Leakage edit
-foreach cell [get_cells -filter "ref_name =~ *_SL"] {
-    replace_cell $cell [regsub {_SL$} [get_property $cell ref_name] _L]
-}
-
-lappend hold_options -hold_missed_only
+source tests/cases/eco_stop_setup.tcl
+source tools/hooks/eco_hold_options.tcl
