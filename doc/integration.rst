@@ -530,3 +530,43 @@ ports have no arcs in them. Shift mode is covered by the budgets above.
 
 The following were not run: the abstract in a top-level floorplan or route, the Liberty models in
 a timer other than OpenSTA, and a flat timing of the block inside a top level.
+
+
+Release 1.1
+===========
+
+Release 1.1 adds the rank-0 power to bits [123:102] of ``m_index_tdata`` (the document
+Orpiment-GOB interface, section Rank-0 power). It is a functional ECO on release 1.0's layout,
+and for the top level the block is the same hard macro. Outline, pins, pin order, reserved
+tracks, supply pins and placement are unchanged, and the LEF abstract is byte for byte release
+1.0's, so a floorplan or route made with release 1.0's abstract stands. The notes above hold for
+release 1.1 but for the items below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0
+     - Release 1.1
+   * - ``m_index_tdata[123:102]``
+     - 0, driven from a tie cell
+     - the rank-0 power, from 22 new flops of the gather's index register, each through a port
+       buffer as every other output
+   * - Liberty models
+     - ``views/orpiment_gob_ss.lib``, ``views/orpiment_gob_ff.lib``
+     - ``views/release-1.1/orpiment_gob_ss.lib``, ``views/release-1.1/orpiment_gob_ff.lib``, with
+       clock-to-output arcs on the 22 bits
+   * - scan chains
+     - as in the table above
+     - chain 11 holds 758 flops and chain 14 holds 748, 11,149 in all
+   * - placed cells
+     - 55,864
+     - 55,998 (134 added, none moved)
+
+The new bits leave 222 ps of setup at SS and 80 ps of hold at FF against the east edge's port
+budget, less than the other index bits (249 ps on ``m_index_tdata[101]``), because their flops sit
+about 60 um from the pins. Latency, skew and clock slew changed by less than 0.2 ps, and port
+skew in functional mode at SS rose from 11.4 to 12.8 ps, set by a new index flop. Release 1.1's
+figures come from ``make signoff RECORD=1`` of commit 0681a87, whose sign-off configuration is
+``signoff/orpiment_gob_eco.toml``. The GDS, netlists, SPEF and integration constraints of
+release 1.1 are built by ``make eco-views`` into ``build/eco/flow/views``.

@@ -182,7 +182,13 @@ layout that needs nothing the stage passes the database through.
 
 The hold stop was seen to fail once, on a copy of the functional constraints with 300 ps of hold
 uncertainty: three rounds added 46,681 buffers and the stage stopped with ``hold at FF misses by
-285.8 ps after the ECO``. That input is not kept as a test case. The setup and limit stops have
-not been seen to fail. No run met the router's pin-access error on an ECO route, and the stage has
-no handling for it: a failed route fails the stage. Only slack, electrical and parasitics were
-run at sign-off on the layouts of this record.
+285.8 ps after the ECO``. Since release 1.1, ``make check-eco-stops-case`` keeps a bad input for
+each stop and passes only when each ends on its own stop, on a copy of release 1.0's routed
+layout: that SDC (``hold at FF misses by 288.9 ps after the ECO``), an edit ahead of the repair
+that moves every SLVT cell to LVT (``setup at SS went from 45.1 to -140.6 ps in the ECO``), and one
+that cuts the most loaded inverter with setup to spare to size x1 and keeps it there
+(``slew_violations rose from 0 to 48 in the ECO``). A case that lets the hold repair break setup
+was tried first and missed setup by 2 to 3 ps at best, too close to keep. No run met the router's
+pin-access error on an ECO route, and this stage has no handling for it: a failed route fails the
+stage. Release 1.1's layout ECO does handle it (record Release 1.1). Only slack, electrical and
+parasitics were run at sign-off on the layouts of this record.

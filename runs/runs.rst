@@ -187,6 +187,26 @@ One row for each run that decided something. Timing is in ps: setup at SS in fun
      - 0
      - 55,864 cells, 8,815 um2, 56.4%
      - Release 1.0
+   * - release 1.1, functional ECO on release 1.0, first layout (scratch)
+     - uncommitted
+     - slack, frozen, equiv, clocks
+     - +53.3
+     - 0
+     - +5.9
+     - 0
+     -
+     - 55,998 cells
+     - Release 1.1
+   * - release 1.1, make signoff RECORD=1 from a clean clone, both releases
+     - 0681a87
+     - sign-off, own checks
+     - +53.3
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 55,998 cells, 8,837 um2, 56.4%
+     - Release 1.1
 
 Until the record Flow timing against sign-off, and the ECO stage, the router's own timer read
 setup about 50 ps worse than sign-off on the routed layouts, and hold within about 1 ps. Since

@@ -19,3 +19,23 @@ orpiment_gob,setup_slack_ns,0.053288
 orpiment_gob,synth_cells,44828
 orpiment_gob,timed_endpoints,46896
 orpiment_gob,wire_length_um,341867
+orpiment_gob_eco,bench_idle_end_ns,12912.9
+orpiment_gob_eco,bench_idle_start_ns,2912.9
+orpiment_gob_eco,bench_partial_end_ns,33392.8
+orpiment_gob_eco,bench_partial_start_ns,16966.7
+orpiment_gob_eco,bench_subcarriers_per_us,66.42
+orpiment_gob_eco,bench_workload_end_ns,66219.6
+orpiment_gob_eco,bench_workload_start_ns,16911.2
+orpiment_gob_eco,cell_area_um2,8837.36
+orpiment_gob_eco,core_area_um2,27490.8
+orpiment_gob_eco,die_area_um2,28971.2
+orpiment_gob_eco,excepted_endpoints,2248
+orpiment_gob_eco,exceptions,13
+orpiment_gob_eco,hold_slack_ns,0.010387
+orpiment_gob_eco,max_delays_ns,10.941
+orpiment_gob_eco,period_ns,0.941
+orpiment_gob_eco,power_mw,83.6379
+orpiment_gob_eco,setup_slack_ns,0.05328
+orpiment_gob_eco,synth_cells,44837
+orpiment_gob_eco,timed_endpoints,47116
+orpiment_gob_eco,wire_length_um,345725

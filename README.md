@@ -9,34 +9,50 @@ It is one flat ASAP7 block clocked at 1.0625 GHz (941 ps), with four 256x128 rin
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed layout of the sign-off run below, drawn by `flow/picture.tcl` (`make
-doc-picture`).
+The picture is release 1.0's routed layout, drawn by `flow/picture.tcl` (`make doc-picture`).
+Release 1.1 adds 134 cells to it without moving any, shown below over release 1.0's cells
+(`flow/eco_picture.py`, `make doc-eco-picture`).
+
+![Release 1.1's new cells](doc/eco.png)
 
 ## Status
 
-**Release 1.0 is signed off** (tag `v1.0`). `signoff run --release` on the layout of commit
-0a5336b gave **SIGNOFF PASS** with 30 checks and nothing open, and `make signoff` from a fresh
-clone of commit e5d29c1 rebuilt every stage to the same DEF and netlist and passed again, own
-checks included (`runs/`, record Release 1.0).
+**Release 1.1 is signed off** (tag `v1.1`). It puts the rank-0 beam's accumulated power into bits
+[123:102] of every index beat (`doc/interface.rst`, section Rank-0 power), and it is a functional
+ECO on release 1.0's routed database: 134 cells added, none moved, the outline, pins and abstract
+unchanged. `make signoff RECORD=1` in a clean clone of commit 0681a87 rebuilt release 1.0 from
+synthesis and release 1.1 from its patched sources and release 1.0's final database, and both
+configurations gave **SIGNOFF PASS** (`signoff/orpiment_gob.toml` with 29 checks passed,
+`signoff/orpiment_gob_eco.toml` with 30, the record check writing the figures rather than
+comparing them). Every own check passed on both final netlists. The whole run took 54 minutes.
+The figures below come from it, and it wrote both releases' rows of `runs/signoff.csv` (`runs/`,
+record Release 1.1). Both final DEFs and netlists equal those built in the working checkout.
 
-`make signoff RECORD=1` in a clean clone of commit 0a5336b, whose stages had been built from
-synthesis to GDS in the same clone at the commit before, built the hand-off views and gave
-**SIGNOFF PASS** (29 checks passed, none pending) with the die-area goal of the locked limits, and
-every one of the project's own checks passed on its final netlist. The figures below come from that
-run, which also wrote `runs/signoff.csv`. The RTL was frozen at commit 05e93eb and has changed once
-since, when the reset synchronizers gained two plain flops (`runs/`, record Reset assertion at a
-clock edge). The outline is core 202.824 by 135.540 um and die 207.144 by 139.860 um. Every row of
-the design review (`doc/design_review.rst`) names the test or run that covers it.
+Release 1.1's RTL, model and testbench are patches in `eco/`, which `make eco-tree` applies to a
+copy of the tree in `build/eco/tree`, so release 1.0's sources and flow stay as they are and still
+rebuild release 1.0's layout. The layout ECO (`flow/eco_patch.py`, `flow/functional_eco.tcl`)
+takes the new registers' fan-in cones and the changed port drivers from the synthesized patched
+RTL, places them with every start cell locked, hangs each new flop on a leaf of its register's
+gated clock, stitches the new flops into the nearest chains, routes the changed nets and then runs
+the flow's own ECO and final stages. Sign-off of release 1.1 holds it to release 1.0's final
+layout (`[frozen]`: ports, pins, pin order, outline, placement) and to the ECO's targets as
+goals: no start cell moved, fewer than 300 cells added, at most 242 nets rerouted, setup at SS
+at least +37 ps and hold at FF at least +10 ps.
 
-Since the layout signed off at commit 2e15fa9, the clock tree is balanced after the macros are
-hung on it, the scan chains are stitched along its leaves, the repairs read slack as sign-off
-does, and an ECO stage closes hold on the routed layout (`runs/`, records 11 to 13). Skew fell
-from 59 to 28 ps, hold buffers from 8,035 to 3,586, and hold at FF rose from +6.5 to +10.5 ps.
+**Release 1.0** (tag `v1.0`) stays signed off as it was: `signoff run --release` on the layout of
+commit 0a5336b gave **SIGNOFF PASS** with 30 checks and nothing open (`runs/`, record Release
+1.0), and its sign-off configuration passes again in the run above. The RTL was frozen at commit
+05e93eb and has changed once since, when the reset synchronizers gained two plain flops. The
+outline is core 202.824 by 135.540 um and die 207.144 by 139.860 um. Every row of the design
+review (`doc/design_review.rst`) names the test or run that covers it, rows E1 to E7 those of
+release 1.1.
 
-`make views` builds the hand-off views (GDS, LEF abstract, Liberty at SS and FF, netlists, SPEF
-and the integration constraints). The LEF and both Liberty files are committed under `views/`,
-and sign-off holds them equal to a fresh build. `doc/integration.rst` is written for the team
-that places the block.
+`make views` and `make eco-views` build the hand-off views of each release (GDS, LEF abstract,
+Liberty at SS and FF, netlists, SPEF and the integration constraints). The LEF is the same for
+both and is committed once under `views/`, release 1.0's Liberty files beside it and release
+1.1's under `views/release-1.1/`, and sign-off holds them equal to a fresh build.
+`doc/integration.rst` is written for the team that places the block, with a section on what
+release 1.1 changes.
 
 What stays open or unchecked:
 
@@ -56,9 +72,20 @@ What stays open or unchecked:
   DRC and LVS take them as their LEF pins.
 - Figures that involve the macros (their timing paths, their power, the static drop) rest on the
   kit's typical-only, abstract SRAM views and are estimates.
-- Hold at FF has 10.5 ps of margin, which is what the block leaves a chip top. SLVT is at 23.5%
-  of cells against a limit of 25%, up from 19.4%, since the repairs now hold a real 40 ps setup
-  margin. The partial-load power ratio has 4 points of margin.
+- Hold at FF has 10.5 ps of margin in release 1.0 and 10.4 ps in release 1.1, which is what the
+  block leaves a chip top. SLVT is at 23.5% and 23.4% of cells against a limit of 25%, up from
+  19.4% before release 1.0, since the repairs now hold a real 40 ps setup margin. The
+  partial-load power ratio has 4 points of margin.
+- Release 1.1's patch takes whole cones back to registers and matches no gates, so 24 gates of
+  the empty flag duplicate logic that release 1.0 already has. The extra load on
+  `u_scheduler.index_pointer[2]` cost a clock-gate enable path 51 ps of setup (+178.2 ps left).
+- Release 1.1's limit of 242 rerouted nets is the 194 nets whose pins the patch changes plus a
+  quarter for the router's cleanup, which in this run moved 44 neighbouring nets (238 in all).
+  How far that cleanup may spread was not derived.
+- The layout ECO's handling of a router stop on a pin without an access point ran only on a stop
+  that a test hook makes (`make check-eco-pin-access-case`); the real error did not occur. For the
+  gather's run of new flops no nearby scan flop had the clocks that the stitching asks for, and
+  the nearest was taken; that shift path holds +17.8 ps at FF.
 - The timing models read up to 21 ps worse than the routed block on a few APB and `m_beam_tready`
   checks (listed in the integration notes). None reads better.
 - LANES = 8 is not signed off. Its top-level testbench runs (`make check-lanes8`) pass all but
@@ -68,31 +95,33 @@ What stays open or unchecked:
 
 ## Targets and results
 
-Figures come from the whole sign-off run of commit 0a5336b (`make signoff RECORD=1` from a clean
-checkout), recorded in `runs/signoff.csv`, and the project's own checks ran on its final netlist.
+Figures come from `make signoff RECORD=1` of commit 0681a87 in a clean clone, which rebuilt both
+releases, recorded in `runs/signoff.csv`, and the project's own checks ran on both final netlists.
+Release 1.0's figures equal those of its release run on the layout of commit 0a5336b.
 
-| target | specification | measured | source |
-|---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 941 ps | +53.3 ps (func), +1,579 ps (shift at 10 ns) | sign-off slack |
-| hold at SS, TT and FF, 8 ps uncertainty | met | +29.3 / +19.6 / +10.5 ps in both modes | sign-off slack |
-| APB clock, asynchronous | 100 MHz | met in both modes; every crossing has its scheme | sign-off slack, crossings |
-| modes | functional and scan shift at 100 MHz | both timed at SS, TT and FF | sign-off corners |
-| west, east and south port budgets | 380 ps, 420 ps, 4 ns | in the SDC from the mean clock arrival; port skew 11 ps (func), 16 ps (shift) | sign-off sdc, clocks |
-| clock tree | built, sharp edges | latency 210 ps mean at SS, skew 28 ps, slew 28 ps; balanced after the macros, chains stitched along its leaves | sign-off clocks |
-| outline | about 1.5:1, 52% starting utilization | core 202.824 x 135.540 um (1.50:1), 52.0% at the floorplan, 56.4% routed; die 28,971 um2 against the goal of 28,972 | floorplan report, sign-off placement |
-| signal layers | M1 to M7, one M7 track in three kept free | met; 3,169 M7 positions, every third reserved | `make check-floorplan`, sign-off routing |
-| power grid | M8 and M9 | M9 straps are the supply pins; M8/M9 mesh over M7 straps, M2 rails, bank grids | `flow/pdn.tcl` |
-| static IR drop | at most 3% per rail | 1.72% (12.0 mV) on VSS, 1.48% on VDD, estimate | sign-off ir |
-| SLVT share | at most 25% of cells | 23.5% (13,103 of 55,864) | `make check-vt` |
-| idle power | at most 14% of full load (TT) | 6.1% (1.77 of 28.98 mW of standard cells) | `make check-power` |
-| a third of groups enabled | at most 45% of full load | 40.9% (11.86 mW) | `make check-power` |
-| clock gating | at least 92% of flops | 97.8% (10,872 of 11,121) | `make check-gating` |
-| full scan | every flop but the synchronizers' | 11,105 scan flops in 16 chains, all shifted | `make check-scan-shift` |
-| throughput | at least 66.0 subcarriers/us | 66.42 | testbench workload run |
-| size | about 52,000 cells | 44,585 logic cells after synthesis; 55,864 placed, with 3,586 hold buffers | sign-off size, placement |
-| DRC, LVS, routing | clean | 0 DRC violations, LVS pass, 0 router violations | sign-off drc, lvs, routing |
-| hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | `make views`; LEF and Liberty committed and rebuilt equal; models never read better than the block | sign-off rebuilt, `make check-view-timing`, `check-view-lef` |
-| function | testbench, coverage, mutants | 10 runs pass on RTL and netlists; 100% lines, 99.6% branches; mutants 93% and 95% | sign-off bench, gatesim, coverage, mutants |
+| target | specification | release 1.0 | release 1.1 | source |
+|---|---|---|---|---|
+| core clock, setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 941 ps | +53.3 ps (func), +1,579 ps (shift at 10 ns) | the same | sign-off slack |
+| hold at SS, TT and FF, 8 ps uncertainty | met | +29.3 / +19.6 / +10.5 ps in both modes | +29.3 / +19.6 / +10.4 ps | sign-off slack |
+| APB clock, asynchronous | 100 MHz | met in both modes; every crossing has its scheme | the same | sign-off slack, crossings |
+| modes | functional and scan shift at 100 MHz | both timed at SS, TT and FF | the same | sign-off corners |
+| west, east and south port budgets | 380 ps, 420 ps, 4 ns | in the SDC from the mean clock arrival; port skew 11 ps (func), 16 ps (shift) | port skew 13 ps (func), 16 ps (shift) | sign-off sdc, clocks |
+| clock tree | built, sharp edges | latency 210 ps mean at SS, skew 28 ps, slew 28 ps; balanced after the macros, chains stitched along its leaves | the same; new flops on their registers' leaves | sign-off clocks |
+| outline | about 1.5:1, 52% starting utilization | core 202.824 x 135.540 um (1.50:1), 52.0% at the floorplan, 56.4% routed; die 28,971 um2 against the goal of 28,972 | the same outline, 56.4% routed | floorplan report, sign-off placement |
+| signal layers | M1 to M7, one M7 track in three kept free | met; 3,169 M7 positions, every third reserved | the same | `make check-floorplan`, sign-off routing |
+| power grid | M8 and M9 | M9 straps are the supply pins; M8/M9 mesh over M7 straps, M2 rails, bank grids | the same | `flow/pdn.tcl` |
+| static IR drop | at most 3% per rail | 1.72% (12.0 mV) on VSS, 1.48% on VDD, estimate | the same | sign-off ir |
+| SLVT share | at most 25% of cells | 23.5% (13,103 of 55,864) | 23.4% | `make check-vt` |
+| idle power | at most 14% of full load (TT) | 6.1% (1.77 of 28.98 mW of standard cells) | 6.1% | `make check-power` |
+| a third of groups enabled | at most 45% of full load | 40.9% (11.86 mW) | 40.9% | `make check-power` |
+| clock gating | at least 92% of flops | 97.8% (10,872 of 11,121) | 97.8% | `make check-gating` |
+| full scan | every flop but the synchronizers' | 11,105 scan flops in 16 chains, all shifted | 11,149, all shifted | `make check-scan-shift` |
+| throughput | at least 66.0 subcarriers/us | 66.42 | 66.42 | testbench workload run |
+| size | about 52,000 cells | 44,585 logic cells after synthesis; 55,864 placed, with 3,586 hold buffers | 44,615 after synthesis of the patched RTL; 55,998 placed | sign-off size, placement |
+| DRC, LVS, routing | clean | 0 DRC violations, LVS pass, 0 router violations | the same | sign-off drc, lvs, routing |
+| hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | `make views`; LEF and Liberty committed and rebuilt equal; models never read better than the block | `make eco-views`; the same LEF, Liberty with the new bits' arcs | sign-off rebuilt, `make check-view-timing`, `check-view-lef` |
+| function | testbench, coverage, mutants | 10 runs pass on RTL and netlists; 100% lines, 99.6% branches; mutants 93% and 95% | 11 runs, rank_power added; the same coverage and mutant scores | sign-off bench, gatesim, coverage, mutants |
+| ECO (release 1.1) | no start cell moved, fewer than 300 cells added, setup and hold as release 1.0 | | 0 moved, 134 added, 238 nets rerouted (limit 242) | sign-off frozen, goals |
 
 ## Building and testing
 
@@ -107,20 +136,26 @@ The test command, which CI runs first:
 CI (`.ci/run`) then runs the flow through the clock tree (`make ci-flow`), proves the placed
 netlist equal to the RTL (`make check-equivalence`), runs `signoff run --early` on the placed DEF
 and holds the design with its stitched chains to the floorplan targets (`make check-floorplan`,
-and `make check-floorplan-case`, which must fail on a pin placed on the wrong edge).
+and `make check-floorplan-case`, which must fail on a pin placed on the wrong edge). Last it makes
+release 1.1's patched tree (`make eco-tree`), runs the same sign-off groups on it with
+`signoff/orpiment_gob_eco.toml`, and runs its testbench on four bad patches, each of which must
+fail (`make check-eco-bench-cases`). CI builds neither release's layout to the end.
 
 | target | what it does |
 |---|---|
 | `make synth`, `place`, `cts`, `route`, `eco`, `final`, `gds` | the flow, one database per stage under `build/flow/` |
 | `make picture`, `picture-final`, `doc-picture`, `doc-units-picture` | pictures of the placed and the routed layout, and of the placed units in colour |
-| `make signoff` | the flow to GDS, the hand-off views, the whole sign-off run and the own checks (`RECORD=1` renews `runs/signoff.csv`) |
+| `make signoff` | both releases to GDS, their hand-off views, the whole sign-off run of each and the own checks on each final netlist (`RECORD=1` renews `runs/signoff.csv`) |
+| `make eco-tree`, `eco-synth`, `eco-patch`, `eco-layout`, `eco-gds` | release 1.1: the patched tree, synthesis of its RTL, the patch, the layout ECO on release 1.0's final database, and the flow's ECO and final stages, under `build/eco/` |
+| `make eco-views`, `eco-copy-views`, `eco-own-checks` | release 1.1's views (built in the patched tree), the copy of its Liberty into `views/release-1.1/`, and the own checks on its final netlist |
 | `make views`, `copy-views` | the hand-off views under `build/flow/views/`, and the copy of the LEF and Liberty into `views/` |
 | `make check-view-timing`, `check-view-lef` | the Liberty models' port timing against the routed block at SS and FF, and the LEF's pins and free tracks against the DEF |
 | `make check-power`, `check-gating`, `check-vt` | power ratios at TT, gated-flop share, SLVT share, utilization and the clock at the port registers |
 | `make check-scan-shift`, `check-xprop` | a shift through all 16 scan chains; a four-state run with no unknown control output after reset (`SCAN_NETLIST` and `XPROP_NETLIST` pick a netlist) |
 | `make check-lanes8` | every top-level testbench run but the workload at LANES = 8 |
 | `make check-equivalent-mutants` | proofs that the three mutants the mutation check leaves alive change no output |
-| `make check-*-case` | each of the project's own checks on its bad input, where it must fail |
+| `make check-*-case` | each of the project's own checks on its bad input, where it must fail; `check-eco-stops-case` stops the ECO stage on a bad input for each of its three stops, `check-eco-pin-access-case` makes the router stop once in the layout ECO, which must route again |
+| `make check-eco-bench-cases` | release 1.1's testbench on four bad patches of the patched tree |
 
 `build/` is best made a link to a folder outside the checkout. A stage reruns when the content of
 its inputs changes.
@@ -129,16 +164,17 @@ its inputs changes.
 
 | folder | contents |
 |---|---|
-| `rtl/` | the Verilog, one module per file, top `orpiment_gob` |
+| `rtl/` | the Verilog, one module per file, top `orpiment_gob` (release 1.0) |
+| `eco/` | release 1.1's changes to the RTL, model and testbench, as patches |
 | `model/` | the bit-exact reference model (a SystemVerilog package) |
-| `tb/` | the self-checking top-level testbench, ten runs |
+| `tb/` | the self-checking top-level testbench, ten runs (eleven in release 1.1) |
 | `tests/` | unit benches, the model's self-test, the scan, four-state and power wrappers, and `cases/` with the project's own test inputs |
 | `sim/` | simulation models of the kit cells and macros instantiated in the RTL, for the project's own simulations |
 | `constraints/` | SDC by clock and interface, modes `func` and `shift` |
 | `flow/` | the layout stages, in OpenROAD commands |
 | `scripts/` | the project's own checks |
 | `tools/` | everything that names the tools or holds their options |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `signoff/` | the sign-off configurations of both releases and their shared part, the locked limits and the pending list |
 | `doc/` | specification, interface, design review, integration notes |
-| `views/` | the committed LEF abstract and Liberty models, made by `make views copy-views` |
+| `views/` | the committed LEF abstract and Liberty models, made by `make views copy-views`, and release 1.1's Liberty models in `views/release-1.1/` (`make eco-copy-views`) |
 | `runs/` | the run table, the run records and the recorded sign-off figures |
