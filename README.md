@@ -66,9 +66,10 @@ What stays open or unchecked:
   the first proof rests on sign copies that synthesis joins as equal from reset on, and the third
   is proved on a view of the sorter that shows the slot only as the scheduler reads it
   (`tools/README.rst`). The sign-off command still counts all three as survivors.
-- The RTL match is not a full proof: 829 of 34,790 compare points rest on 20,000 random cycles.
-- DRC ran on 59 of the die's 294 windows, as the command draws them; 30,377 markers in nine rule
-  classes that stock blocks also break are not judged. The macros have no layout in the kit, so
+- The RTL match is not a full proof: 829 of 34,790 compare points (830 of 34,922 in release 1.1)
+  rest on 20,000 random cycles.
+- DRC ran on 59 of the die's 294 windows, as the command draws them; 30,377 markers (30,585 in
+  release 1.1) in nine rule classes that stock blocks also break are not judged. The macros have no layout in the kit, so
   DRC and LVS take them as their LEF pins.
 - Figures that involve the macros (their timing paths, their power, the static drop) rest on the
   kit's typical-only, abstract SRAM views and are estimates.
