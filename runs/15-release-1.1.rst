@@ -173,6 +173,15 @@ SIGNOFF PASS with 29 checks and the figures of its release, and release 1.1:
 Both final DEFs and netlists are byte for byte those built in the working checkout, where the
 record's other figures were read.
 
+``signoff run signoff/orpiment_gob_eco.toml --release`` then ran in the same clone, with the
+recorded figures in place, and gave SIGNOFF PASS with 31 checks, the record among them (22 of 22
+figures within their bounds), marked as a release with no check left out.
+
+.. code-block:: text
+
+   PASS  record       22 of 22 items passed
+   SIGNOFF PASS orpiment_gob_eco: 31 passed; not applicable: antenna, levels, faults
+
 .. list-table:: Release 1.1's targets
    :header-rows: 1
 

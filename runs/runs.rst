@@ -207,6 +207,16 @@ One row for each run that decided something. Timing is in ps: setup at SS in fun
      - 0
      - 55,998 cells, 8,837 um2, 56.4%
      - Release 1.1
+   * - release 1.1, signoff run --release in the same clone
+     - 0681a87
+     - sign-off, record compared
+     - +53.3
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 55,998 cells, 8,837 um2, 56.4%
+     - Release 1.1
 
 Until the record Flow timing against sign-off, and the ECO stage, the router's own timer read
 setup about 50 ps worse than sign-off on the routed layouts, and hold within about 1 ps. Since

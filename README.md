@@ -27,6 +27,9 @@ configurations gave **SIGNOFF PASS** (`signoff/orpiment_gob.toml` with 29 checks
 comparing them). Every own check passed on both final netlists. The whole run took 54 minutes.
 The figures below come from it, and it wrote both releases' rows of `runs/signoff.csv` (`runs/`,
 record Release 1.1). Both final DEFs and netlists equal those built in the working checkout.
+`signoff run signoff/orpiment_gob_eco.toml --release` in the same clone then gave **SIGNOFF
+PASS** with 31 checks, the record included, as a release with nothing open. CI (`.ci/run`) passed
+on a clean clone of commit 596919e.
 
 Release 1.1's RTL, model and testbench are patches in `eco/`, which `make eco-tree` applies to a
 copy of the tree in `build/eco/tree`, so release 1.0's sources and flow stay as they are and still
