@@ -7,16 +7,14 @@ proc setting_or {name default} {
 }
 set def_file [setting_or FLOORPLAN_DEF build/flow/placed.def]
 set design_file [setting_or FLOORPLAN_DESIGN design.json]
-set settings_file [setting_or FLOORPLAN_SETTINGS flow/settings.tcl]
+set targets_file [setting_or FLOORPLAN_TARGETS [file join [file dirname [info script]] floorplan_targets release-1.tcl]]
+set settings_files [regexp -all -inline {\S+} [setting_or FLOORPLAN_SETTINGS flow/settings.tcl]]
 set pending_file [setting_or FLOORPLAN_PENDING signoff/pending]
 set platform_dir [setting_or PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
 
-# Targets
-set target_utilization 52.0
-set utilization_tolerance 2.0
-set target_aspect 1.5
-set aspect_tolerance 0.1
-set min_core_width 194.0
+# Design targets, the same for every outline
+set ring_master fakeram_256x128
+set bank_master fakeregfile_64x64
 set min_pin_channel 10.0
 set min_keepout 1.0
 set top_signal_layer 7
@@ -52,6 +50,12 @@ proc report {name ok text} {
     }
 }
 
+proc stop {name text} {
+    report $name 0 $text
+    puts "$::passed passed, $::failed failed, $::open open"
+    exit 1
+}
+
 proc microns {dbu} { format %.3f [expr {double($dbu) / $::dbu_per_micron}] }
 
 proc read_text {path} {
@@ -61,14 +65,50 @@ proc read_text {path} {
     return $text
 }
 
-# Macros and RTL files of the design
-foreach path [list $def_file $design_file $settings_file] {
-    if {![file readable $path]} {
-        report inputs 0 "$path can't be read"
-        puts "$passed passed, $failed failed, $open open"
-        exit 1
+if {![llength $settings_files]} {
+    stop inputs "no settings file given"
+}
+foreach path [concat [list $def_file $design_file $targets_file] $settings_files] {
+    if {![file isfile $path] || ![file readable $path]} {
+        stop inputs "$path can't be read"
     }
 }
+
+# Outline targets of this layout
+# The targets file runs in an interpreter of its own, so that it can set
+# nothing but its targets. An empty value means that the layout has no
+# such target.
+set targets_interp [interp create -safe]
+if {[catch {$targets_interp eval [read_text $targets_file]} message]} {
+    stop targets "$targets_file: $message"
+}
+set numbers {target_utilization utilization_tolerance aspect_minimum aspect_maximum}
+set optional_numbers {target_aspect max_die_area min_core_width ring_edge_distance min_ring_strip}
+set choices {aspect_measure {die core} ring_placement {west_half west_edge} bank_placement {east_half east_of_ring}}
+set misses {}
+foreach name [concat $numbers $optional_numbers [dict keys $choices]] {
+    if {[catch {$targets_interp eval [list set $name]} value]} {
+        lappend misses "$name is not set"
+        continue
+    }
+    set $name $value
+    if {$name in $numbers && ![string is double -strict $value]} {
+        lappend misses "$name is '$value', not a number"
+    } elseif {$name in $optional_numbers && $value ne "" && ![string is double -strict $value]} {
+        lappend misses "$name is '$value', neither a number nor empty"
+    } elseif {[dict exists $choices $name] && $value ni [dict get $choices $name]} {
+        lappend misses "$name is '$value', not one of [join [dict get $choices $name] {, }]"
+    }
+}
+if {![llength $misses] && $ring_placement eq "west_edge" && $ring_edge_distance eq ""} {
+    lappend misses "ring_placement west_edge wants a ring_edge_distance"
+}
+interp delete $targets_interp
+if {[llength $misses]} {
+    stop targets "$targets_file: [join $misses {; }]"
+}
+
+# Macros and RTL files of the design
 set design [read_text $design_file]
 regexp {"macros"\s*:\s*\[([^\]]*)\]} $design -> macro_list
 set macro_masters [regexp -all -inline {[A-Za-z0-9_]+} $macro_list]
@@ -125,11 +165,38 @@ report utilization [expr {abs($utilization - $target_utilization) <= $utilizatio
 # Outline
 set die_width [expr {[$die dx] / double($dbu_per_micron)}]
 set die_height [expr {[$die dy] / double($dbu_per_micron)}]
-set aspect [expr {$die_width / $die_height}]
-report outline [expr {abs($aspect - $target_aspect) <= $aspect_tolerance}] \
-    [format "die %.2f by %.2f um, %.2f:1 east-west, target %.1f:1" $die_width $die_height $aspect $target_aspect]
-report core_width [expr {$core_width >= $min_core_width}] \
-    [format "%.2f um, at least %.0f um" $core_width $min_core_width]
+set measured [expr {$aspect_measure eq "die" ? $die : $core}]
+set measured_width [expr {[$measured dx] / double($dbu_per_micron)}]
+set measured_height [expr {[$measured dy] / double($dbu_per_micron)}]
+# The aspect is judged at the two decimals printed, so that a line does
+# not fail on a figure equal to its bound.
+set aspect [format %.2f [expr {$measured_width / $measured_height}]]
+if {$target_aspect ne ""} {
+    set aspect_text [format "target %g:1" $target_aspect]
+} else {
+    set aspect_text [format "target %g:1 to %g:1" $aspect_minimum $aspect_maximum]
+}
+report outline [expr {$aspect >= $aspect_minimum && $aspect <= $aspect_maximum}] \
+    [format "%s %.2f by %.2f um, %s:1 east-west, %s" $aspect_measure $measured_width $measured_height $aspect $aspect_text]
+if {$max_die_area ne ""} {
+    set die_area [expr {$die_width * $die_height}]
+    report die_area [expr {$die_area <= $max_die_area}] \
+        [format "%.0f um2 (%.2f by %.2f um), at most %.0f um2" $die_area $die_width $die_height $max_die_area]
+}
+if {$min_core_width ne ""} {
+    report core_width [expr {$core_width >= $min_core_width}] \
+        [format "%.2f um, at least %.0f um" $core_width $min_core_width]
+}
+
+# Ring row extent
+set ring_bottom ""
+set ring_east ""
+foreach inst $macros {
+    if {[[$inst getMaster] getName] ne $ring_master} continue
+    set box [$inst getBBox]
+    if {$ring_bottom eq "" || [$box yMin] < $ring_bottom} { set ring_bottom [$box yMin] }
+    if {$ring_east eq "" || [$box xMax] > $ring_east} { set ring_east [$box xMax] }
+}
 
 # Macros flush north, in mirrored pairs with their pins facing a shared channel
 proc pin_side {inst} {
@@ -149,7 +216,7 @@ proc pin_side {inst} {
 
 set mirror_of {R0 MY MY R0 MX R180 R180 MX}
 set core_middle [expr {([$core xMin] + [$core xMax]) / 2.0}]
-set macro_half {fakeram_256x128 west fakeregfile_64x64 east}
+set macro_placement [list $ring_master $ring_placement $bank_master $bank_placement]
 foreach master $macro_masters {
     set group {}
     foreach inst $macros {
@@ -160,6 +227,7 @@ foreach master $macro_masters {
         report macros/$master 0 "no instance placed"
         continue
     }
+    set placement [expr {[dict exists $macro_placement $master] ? [dict get $macro_placement $master] : ""}]
 
     set misses {}
     foreach inst $group {
@@ -167,12 +235,15 @@ foreach master $macro_masters {
         if {abs([$box yMax] - [$core yMax]) > $row_height} {
             lappend misses "[$inst getName] top edge at [microns [$box yMax]] um, core top at [microns [$core yMax]] um"
         }
-        if {[dict exists $macro_half $master]} {
-            set half [dict get $macro_half $master]
+        if {$placement in {west_half east_half}} {
+            set half [lindex [split $placement _] 0]
             set middle [expr {([$box xMin] + [$box xMax]) / 2.0}]
             if {($half eq "west") != ($middle < $core_middle)} {
                 lappend misses "[$inst getName] outside the $half half"
             }
+        }
+        if {$placement eq "east_of_ring" && $ring_east ne "" && [$box xMin] < $ring_east} {
+            lappend misses "[$inst getName] west edge at [microns [$box xMin]] um, inside the ring row ending at [microns $ring_east] um"
         }
     }
     if {[llength $group] % 2} {
@@ -195,8 +266,37 @@ foreach master $macro_masters {
             lappend misses "$names leave a pin channel of [microns $channel] um"
         }
     }
+
+    # Row ends
+    set where ""
+    if {$placement eq "west_edge"} {
+        set first [lindex $group 0]
+        set offset [expr {[[$first getBBox] xMin] - [$core xMin]}]
+        if {$offset < 0 || $offset > round($ring_edge_distance * $dbu_per_micron)} {
+            lappend misses "[$first getName] starts [microns $offset] um from the west core edge, at most $ring_edge_distance um"
+        }
+        set where ", starting [microns $offset] um from the west core edge"
+    }
+    if {$placement eq "east_of_ring"} {
+        if {$ring_east eq ""} {
+            lappend misses "no $ring_master placed to stand east of"
+        } else {
+            set where ", [microns [expr {[[[lindex $group 0] getBBox] xMin] - $ring_east}]] um east of the ring row"
+        }
+    }
     report macros/$master [expr {![llength $misses]}] [expr {[llength $misses] ? [join $misses "; "] :
-        "[llength $group] flush north in mirrored pairs, pin channels [join $channels {, }] um"}]
+        "[llength $group] flush north in mirrored pairs, pin channels [join $channels {, }] um$where"}]
+}
+
+# Strip below the ring row, for the IQ pins and the input logic
+if {$min_ring_strip ne ""} {
+    if {$ring_bottom eq ""} {
+        report ring_strip 0 "no $ring_master placed"
+    } else {
+        set strip [expr {$ring_bottom - [$core yMin]}]
+        report ring_strip [expr {$strip >= round($min_ring_strip * $dbu_per_micron)}] \
+            "[microns $strip] um from the core bottom to the ring macros, at least [format %g $min_ring_strip] um"
+    }
 }
 
 # Keep-out around every macro, as a halo or cut rows
@@ -258,11 +358,47 @@ foreach bterm [$block getBTerms] {
 report pins [expr {![llength $misses]}] [expr {[llength $misses] ? [join [lrange $misses 0 9] "; "] :
     "$pin_count pins on their edges, none above M$top_signal_layer"}]
 
-# Flow settings against the same targets
+# IQ pins in the strip below the ring macros
+set misses {}
+set iq_count 0
+set iq_low ""
+set iq_high ""
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![string match s_iq_* $name]} continue
+    incr iq_count
+    set top ""
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {$iq_low eq "" || [$box yMin] < $iq_low} { set iq_low [$box yMin] }
+            if {$iq_high eq "" || [$box yMax] > $iq_high} { set iq_high [$box yMax] }
+            if {$top eq "" || [$box yMax] > $top} { set top [$box yMax] }
+        }
+    }
+    if {$top ne "" && $ring_bottom ne "" && $top > $ring_bottom} {
+        lappend misses "$name reaches [microns $top] um"
+    }
+}
+if {!$iq_count} {
+    report iq_pins 0 "no s_iq_* pin"
+} elseif {$iq_low eq ""} {
+    report iq_pins 0 "$iq_count s_iq_* pins without shapes"
+} elseif {$ring_bottom eq ""} {
+    report iq_pins 0 "$iq_count pins at y [microns $iq_low] to [microns $iq_high] um, but no $ring_master placed"
+} else {
+    set ring_text "the ring macros' bottom edge at [microns $ring_bottom] um"
+    report iq_pins [expr {![llength $misses]}] [expr {[llength $misses] ?
+        "[llength $misses] pins above $ring_text: [join [lrange $misses 0 9] {; }]" :
+        "$iq_count pins at y [microns $iq_low] to [microns $iq_high] um, below $ring_text"}]
+}
+
+# Flow settings against the same targets, later files overriding earlier ones
 array set settings {}
-foreach line [split [read_text $settings_file] "\n"] {
-    if {[regexp {^\s*set\s+([A-Za-z_0-9]+)\s+(\S+)\s*$} $line -> key value]} {
-        set settings($key) $value
+foreach path $settings_files {
+    foreach line [split [read_text $path] "\n"] {
+        if {[regexp {^\s*set\s+([A-Za-z_0-9]+)\s+(\S+)\s*$} $line -> key value]} {
+            set settings($key) $value
+        }
     }
 }
 proc setting {name} {
@@ -283,10 +419,14 @@ set misses {}
 if {!(abs([number_setting CORE_UTILIZATION] - $target_utilization) < 0.01)} {
     lappend misses "CORE_UTILIZATION is '[setting CORE_UTILIZATION]'"
 }
-if {!(abs([number_setting core_width_over_height] - $target_aspect) <= $aspect_tolerance)} {
+set setting_aspect [number_setting core_width_over_height]
+if {!($setting_aspect >= $aspect_minimum && $setting_aspect <= $aspect_maximum)} {
     lappend misses "core_width_over_height is '[setting core_width_over_height]'"
 }
-if {!([number_setting min_core_width] >= $min_core_width)} {
+set setting_items "utilization, aspect, core width, pin channels and halo"
+if {$min_core_width eq ""} {
+    set setting_items "utilization, aspect, pin channels and halo"
+} elseif {!([number_setting min_core_width] >= $min_core_width)} {
     lappend misses "min_core_width is '[setting min_core_width]'"
 }
 if {!([number_setting pin_channel_width] >= $min_pin_channel)} {
@@ -298,7 +438,7 @@ foreach key {MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y} {
     }
 }
 report settings/floorplan [expr {![llength $misses]}] [expr {[llength $misses] ? [join $misses "; "] :
-    "utilization, aspect, core width, pin channels and halo in $settings_file meet the targets"}]
+    "$setting_items in [join $settings_files { and }] meet the targets"}]
 
 set misses {}
 foreach key {MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
