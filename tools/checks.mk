@@ -56,30 +56,47 @@ check-equivalence: $(CHECK_LIBERTY)
 	cd $$(realpath $(EQUIVALENCE_DIR)) && eqcheck --config job.yaml
 
 # Floorplan and scan targets on the design once the clock tree stage has
-# stitched the chains
+# stitched the chains. Each layout has its own outline targets, and a
+# derivative's settings file is read after the shared one.
 FLOORPLAN_DEF ?= build/flow/cts.def
+FLOORPLAN_TARGETS ?= scripts/floorplan_targets/$(or $(VARIANT),release-1).tcl
+FLOORPLAN_SETTINGS ?= flow/settings.tcl $(if $(VARIANT),flow/$(VARIANT).tcl)
 
 .PHONY: check-floorplan
 check-floorplan:
 	@test -f $(FLOORPLAN_DEF) || { echo "$(FLOORPLAN_DEF) is missing: run the flow first"; exit 1; }
 	@mkdir -p $(CHECK_DIR)
-	@FLOORPLAN_DEF=$(FLOORPLAN_DEF) PLATFORM_DIR=$(PLATFORM_DIR) \
+	@FLOORPLAN_DEF=$(FLOORPLAN_DEF) FLOORPLAN_TARGETS=$(FLOORPLAN_TARGETS) FLOORPLAN_SETTINGS="$(FLOORPLAN_SETTINGS)" \
+		PLATFORM_DIR=$(PLATFORM_DIR) \
 		laypnr -exit -no_splash scripts/check_floorplan.tcl > $(CHECK_DIR)/floorplan.log 2>&1; \
 		status=$$?; \
 		grep -E '^(PASS|FAIL|OPEN) |passed|rror' $(CHECK_DIR)/floorplan.log; \
 		exit $$status
 
-# The same check must fail on a pin placed on the wrong edge.
+# The same check must fail on a bad input under each set of targets: a pin
+# on the wrong edge under release 1.x's, and an outline at 1.6:1 under the
+# compact derivative's. Both read the shared settings alone, so that the
+# cases do not depend on a derivative's file.
 .PHONY: check-floorplan-case
 check-floorplan-case:
 	@mkdir -p $(CHECK_DIR)
-	@if FLOORPLAN_DEF=tests/cases/pin_on_wrong_edge.def FLOORPLAN_PENDING=/dev/null PLATFORM_DIR=$(PLATFORM_DIR) \
+	@if FLOORPLAN_DEF=tests/cases/pin_on_wrong_edge.def FLOORPLAN_TARGETS=scripts/floorplan_targets/release-1.tcl \
+		FLOORPLAN_SETTINGS=flow/settings.tcl FLOORPLAN_PENDING=/dev/null PLATFORM_DIR=$(PLATFORM_DIR) \
 		laypnr -exit -no_splash scripts/check_floorplan.tcl > $(CHECK_DIR)/floorplan_case.log 2>&1; then \
 		echo "check_floorplan.tcl passed tests/cases/pin_on_wrong_edge.def"; \
 		exit 1; \
 	fi
 	@grep '^FAIL pins: s_iq_tvalid on south edge, wants west' $(CHECK_DIR)/floorplan_case.log
-	@echo "check_floorplan.tcl fails on tests/cases/pin_on_wrong_edge.def, as it must"
+	@echo "check_floorplan.tcl fails on tests/cases/pin_on_wrong_edge.def under release 1.x's targets, as it must"
+	@if FLOORPLAN_DEF=tests/cases/compact_wide_outline.def FLOORPLAN_TARGETS=scripts/floorplan_targets/compact.tcl \
+		FLOORPLAN_SETTINGS=flow/settings.tcl FLOORPLAN_PENDING=/dev/null PLATFORM_DIR=$(PLATFORM_DIR) \
+		laypnr -exit -no_splash scripts/check_floorplan.tcl > $(CHECK_DIR)/floorplan_case_compact.log 2>&1; then \
+		echo "check_floorplan.tcl passed tests/cases/compact_wide_outline.def"; \
+		exit 1; \
+	fi
+	@grep -F -x 'FAIL outline: core 183.38 by 114.75 um, 1.60:1 east-west, target 1.2:1 to 1.5:1' \
+		$(CHECK_DIR)/floorplan_case_compact.log
+	@echo "check_floorplan.tcl fails on tests/cases/compact_wide_outline.def under the compact targets, as it must"
 
 # Equivalent mutants
 # The checker takes only a netlist as the candidate. Each unit is therefore synthesized from the
