@@ -10,6 +10,7 @@ ECO_FLOW := $(ECO_DIR)/flow
 THREADS ?= 4
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LANES ?=
+VARIANT ?=
 
 include tools/flow.mk
 -include tools/checks.mk
@@ -20,11 +21,19 @@ design_field = $(shell python3 -c 'import json; value = json.load(open("design.j
 RTL_FILES := $(call design_field,files)
 SDC_FILES := $(wildcard constraints/*.sdc)
 FUNC_SDC := constraints/func.sdc
-SETTINGS := flow/settings.tcl
+SETTINGS := flow/settings.tcl $(if $(VARIANT),flow/$(VARIANT).tcl)
+
+# A derivative layout has floorplan, macro and pin steps of its own.
+variant_step = flow/$(if $(VARIANT),$(VARIANT)_)$(1).tcl
+FLOORPLAN_STEP := $(call variant_step,floorplan)
+MACROS_STEP := $(call variant_step,macros)
+PINS_STEP := $(call variant_step,pins)
+PINS_INPUTS := $(if $(VARIANT),views/$(call design_field,top).lef)
 
 export FLOW_BUILD_DIR := $(FLOW_DIR)
 export FLOW_THREADS := $(THREADS)
 export FLOW_HOOKS
+export FLOW_VARIANT := $(VARIANT)
 export PLATFORM_DIR
 
 # Stages
@@ -59,13 +68,13 @@ $(FLOW_DIR)/synth.v: FORCE
 	$(call stage,$@,$(RTL_FILES) $(SDC_FILES) $(SETTINGS) $(TOOL_FILES),FLOW_RTL="$(RTL_FILES)" FLOW_SDC=$(FUNC_SDC) FLOW_LANES=$(LANES) FLOW_NETLIST=$@ FLOW_REPORTS=$(FLOW_DIR)/reports FLOW_STAGES=$(FLOW_DIR)/synth_stages $(synth_command))
 
 $(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/synth.v FORCE
-	$(call stage,$@,$< flow/floorplan.tcl $(SDC_FILES) $(SETTINGS),FLOW_NETLIST=$< FLOW_SDC=$(FUNC_SDC) $(call layout_command,flow/floorplan.tcl))
+	$(call stage,$@,$< $(FLOORPLAN_STEP) $(SDC_FILES) $(SETTINGS),FLOW_NETLIST=$< FLOW_SDC=$(FUNC_SDC) $(call layout_command,$(FLOORPLAN_STEP)))
 
 $(FLOW_DIR)/macros.odb: $(FLOW_DIR)/floorplan.odb FORCE
-	$(call stage,$@,$< flow/macros.tcl $(SETTINGS),$(call layout_command,flow/macros.tcl))
+	$(call stage,$@,$< $(MACROS_STEP) $(SETTINGS),$(call layout_command,$(MACROS_STEP)))
 
 $(FLOW_DIR)/pins.odb: $(FLOW_DIR)/macros.odb FORCE
-	$(call stage,$@,$< flow/pins.tcl $(SETTINGS),$(call layout_command,flow/pins.tcl))
+	$(call stage,$@,$< $(PINS_STEP) $(PINS_INPUTS) $(SETTINGS),$(call layout_command,$(PINS_STEP)))
 
 $(FLOW_DIR)/pdn.odb: $(FLOW_DIR)/pins.odb FORCE
 	$(call stage,$@,$< flow/pdn.tcl $(SETTINGS),$(call layout_command,flow/pdn.tcl))
@@ -145,13 +154,16 @@ doc-units-picture: $(FLOW_DIR)/placed.def
 # Sign-off reads the synthesized netlist, the final DEF and the GDS, holds
 # the committed views to those that make views builds, and runs for about
 # 30 minutes for each release. Its reports are in build/signoff.
-# RECORD=1 renews both releases' rows of runs/signoff.csv.
+# RECORD=1 renews the three releases' rows of runs/signoff.csv.
 signoff: $(FLOW_DIR)/final.gds $(ECO_FLOW)/final.gds
-	$(MAKE) views
+	$(MAKE) compact-gds
+	$(MAKE) views compact-views
 	signoff run signoff/orpiment_gob.toml $(if $(RECORD),--record)
 	$(MAKE) own-checks
 	signoff run signoff/orpiment_gob_eco.toml $(if $(RECORD),--record)
 	$(MAKE) eco-own-checks
+	signoff run signoff/orpiment_gob_compact.toml $(if $(RECORD),--record)
+	$(MAKE) compact-own-checks
 
 # The project's own checks of the targets that sign-off does not measure,
 # on the final netlist
@@ -354,3 +366,51 @@ doc-eco-picture:
 	@mkdir -p $(ECO_PICTURE_DIR)
 	set -o pipefail; $(PICTURE_PYTHON) flow/eco_picture.py $(ECO_FLOW)/final.def $(ECO_FLOW)/reports/functional_eco.txt doc/eco.png \
 		| tee $(ECO_PICTURE_DIR)/eco_picture.log
+
+# Release 2.0
+# The compact derivative is a second layout of release 1.1's function. It
+# is built in a copy of release 1.1's patched tree, where build/flow is
+# the derivative's own flow folder, with VARIANT=compact.
+COMPACT_DIR := build/compact
+COMPACT_TREE := $(COMPACT_DIR)/tree
+COMPACT_FLOW := $(COMPACT_DIR)/flow
+COMPACT_MAKE = $(MAKE) -C $(COMPACT_TREE) VARIANT=compact
+COMPACT_VIEWS := views/release-2.0
+
+.PHONY: compact-tree compact-place compact-cts compact-gds compact-views compact-copy-views compact-own-checks compact-floorplan-check
+compact-tree:
+	@$(MAKE) --no-print-directory eco-tree ECO_DIR=$(COMPACT_DIR)
+
+compact-place: compact-tree
+	$(COMPACT_MAKE) place
+
+compact-cts: compact-tree
+	$(COMPACT_MAKE) cts
+
+compact-gds: compact-tree
+	$(COMPACT_MAKE) gds picture-final
+
+compact-views: compact-tree
+	$(COMPACT_MAKE) views
+
+compact-copy-views: compact-views
+	@mkdir -p $(COMPACT_VIEWS)
+	cp $(COMPACT_FLOW)/views/$(VIEW_TOP).lef $(foreach corner,$(VIEW_CORNERS),$(COMPACT_FLOW)/views/$(VIEW_TOP)_$(corner).lib) $(COMPACT_VIEWS)/
+
+compact-floorplan-check: compact-tree
+	$(COMPACT_MAKE) check-floorplan check-floorplan-case
+
+compact-own-checks: compact-tree
+	$(COMPACT_MAKE) check-scan-shift SCAN_NETLIST=build/flow/final.v
+	$(COMPACT_MAKE) check-xprop
+	$(COMPACT_MAKE) check-xprop XPROP_NETLIST=build/flow/final.v
+	$(COMPACT_MAKE) check-power check-gating check-vt
+	$(COMPACT_MAKE) check-view-timing check-view-lef
+	$(COMPACT_MAKE) check-floorplan
+
+# The README's picture of the derivative, drawn from its final DEF as it
+# stands
+.PHONY: doc-compact-picture
+doc-compact-picture:
+	@test -s $(COMPACT_FLOW)/final.def || { echo "doc-compact-picture: no $(COMPACT_FLOW)/final.def, run make compact-gds first"; exit 1; }
+	FLOW_BUILD_DIR=$(COMPACT_FLOW) FLOW_PICTURE=final FLOW_PICTURE_RESOLUTION=0.45 FLOW_PICTURE_OUTPUT=doc/compact.png $(call picture_command,flow/picture.tcl)

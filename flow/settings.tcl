@@ -313,3 +313,8 @@ proc fail {message} {
     puts stderr "FLOW-FAIL: $message"
     exit 1
 }
+
+# A derivative layout reads its own settings after these.
+if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) ne ""} {
+    source [file join $flow_dir $::env(FLOW_VARIANT).tcl]
+}
