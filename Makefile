@@ -414,3 +414,16 @@ compact-own-checks: compact-tree
 doc-compact-picture:
 	@test -s $(COMPACT_FLOW)/final.def || { echo "doc-compact-picture: no $(COMPACT_FLOW)/final.def, run make compact-gds first"; exit 1; }
 	FLOW_BUILD_DIR=$(COMPACT_FLOW) FLOW_PICTURE=final FLOW_PICTURE_RESOLUTION=0.45 FLOW_PICTURE_OUTPUT=doc/compact.png $(call picture_command,flow/picture.tcl)
+
+# Worst paths by group of a stage's database, as the run records give them
+# (PATH_STAGE: placed, cts or global_route)
+PATH_STAGE ?= global_route
+PATH_DIR := $(FLOW_DIR)/paths/$(PATH_STAGE)
+
+.PHONY: path-groups
+path-groups:
+	@mkdir -p $(PATH_DIR)
+	@test -s $(FLOW_DIR)/$(PATH_STAGE).odb || { echo "path-groups: no $(FLOW_DIR)/$(PATH_STAGE).odb"; exit 1; }
+	FLOW_SDC=$(FUNC_SDC) FLOW_PATH_STAGE=$(PATH_STAGE) FLOW_PATH_DIR=$(PATH_DIR) $(call layout_command,flow/path_slacks.tcl) > $(PATH_DIR).log 2>&1 \
+		|| { tail -n 20 $(PATH_DIR).log; exit 1; }
+	python3 scripts/path_groups.py $(PATH_DIR) | tee $(PATH_DIR).md
