@@ -10,7 +10,8 @@ checks. Rows S1 to S5 are cases from a second reading of the plan against the re
 run as a directed test on the design as it stood. Four of them the design already handled, and
 one (S2) needed a change. Rows E1 to E3 are the review findings of release 1.1, whose one change
 puts the rank-0 power into bits [123:102] of the index beat, and rows E4 to E7 are the cases of
-that field which release 1.1's testbench must see. Testbench runs are given by their names as
+that field which release 1.1's testbench must see. Rows C1 to C5 are the review findings of
+release 2.0, the compact derivative of release 1.1. Testbench runs are given by their names as
 ``+test=NAME`` runs of the top-level testbench, and flow runs by the titles of their run records.
 
 .. list-table::
@@ -303,6 +304,54 @@ that field which release 1.1's testbench must see. Testbench runs are given by t
        2\ :sup:`22`.
      - rank_power (full-scale beams, a plane wave at 45 degrees along one beam in both
        polarizations), which fails if no rank-0 power sets bit 21
+   * - C1
+     - The floorplan check held release 1.x's outline as fixed values. At 68% and 1.2:1 (core
+       158.9 by 132.4 um) its utilization, aspect, minimum width and ring-in-the-west-half items
+       fail, the last for any core under 165 um.
+     - serious
+     - The check reads the outline targets of the layout it judges from a file of its own
+       (release 1.x's, or the derivative's 68% +/- 2, 1.2:1 to 1.5:1 core, die of at most 22,500
+       um\ :sup:`2`, ring row from the west core edge with the banks east of it, at least 32 um
+       below the ring). Release 1.0's items and figures are unchanged.
+     - ``make check-floorplan`` on release 1.0's layout (13 items pass) and ``make
+       compact-floorplan-check`` on the derivative's (14 pass). ``check-floorplan-case`` shows a
+       bad input failing under each set of targets.
+   * - C2
+     - The shared flow scripts force release 1.x's outline: the floorplan stage puts back the
+       frozen core, the 194 um minimum width gives 1.79:1 at 68%, and the macro stage stops when
+       the ring row crosses the core's middle. Editing them would change release 1.0's layout,
+       which is release 1.1's start.
+     - serious
+     - The derivative has floorplan, macro and pin steps and a settings file of its own, read
+       only when the flow runs with ``VARIANT=compact``. The shared scripts are unchanged but for
+       the line in the shared settings that reads a derivative's file.
+     - Release 1.0's and 1.1's DEFs and netlists rebuilt equal after the change, and all three
+       configurations passing in one ``make signoff`` (run record Compact closure)
+   * - C3
+     - Sign-off charges each macro its Liberty power plus its given power (55.4 mW of macros, not
+       20 mW). A bank fed by one M7 strap per net read 5.8% and 6.7% at that power.
+     - serious
+     - The derivative keeps release 1.x's bank grid and M2 rails. The standard cells' current per
+       area rises by 30%, which should give about 2.2% against 3%.
+     - Sign-off ir on the derivative, with the drop map's worst spot in the run record Compact
+       closure
+   * - C4
+     - At 1.6:1 the core is 183.4 by 114.7 um, which leaves 28.7 um below the ring macros and
+       25.8 um of west edge for the IQ pins.
+     - serious
+     - The aspect is capped at 1.5:1. The trials ran 1.2, 1.35 and 1.5, and the outline was
+       fixed at 1.35:1.
+     - The floorplan check's outline item on the derivative, and its kept case at 1.6:1, which
+       must fail that item
+   * - C5
+     - Release 1.x's IQ pins span y = 20.46 to 51.66 um. Below the ring macros of a lower core
+       they must move down, so the abutting FFT's facing pins must move too.
+     - serious
+     - The derivative's IQ pins keep their order and spacing and move down by 10.224 um, to
+       y = 10.22 to 41.45 um, below the ring's bottom edge at 43.44 um. The integration notes
+       give the new span.
+     - The floorplan check's iq_pins item on both layouts, and the abstract check (``make
+       check-view-lef``) on the derivative
 
 The plan's review found nothing against the pin counts, the macro data, the accumulator's six-cycle
 limit, the room for hold buffers in the pin channels, or the power-ratio and gating targets. It

@@ -570,3 +570,107 @@ skew in functional mode at SS rose from 11.4 to 12.8 ps, set by a new index flop
 figures come from ``make signoff RECORD=1`` of commit 0681a87, whose sign-off configuration is
 ``signoff/orpiment_gob_eco.toml``. The GDS, netlists, SPEF and integration constraints of
 release 1.1 are built by ``make eco-views`` into ``build/eco/flow/views``.
+
+
+Release 2.0
+===========
+
+Release 2.0 is the compact derivative of release 1.1: the same function, ports, clocks, modes,
+budgets and constraints, laid out again in an outline 22.7% smaller (the document Orpiment-GOB
+specification, section Compact derivative floorplan). For the top level it is a different hard
+macro. Its abstract, Liberty models and integration constraints replace release 1.1's, and a
+floorplan made for release 1.x must be changed where the table below says so. The notes above
+hold for release 2.0 but for these items.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Release 2.0
+   * - Outline (die)
+     - 207.144 x 139.860 um, 28,971 um\ :sup:`2`
+     - 172.908 x 129.600 um, 22,409 um\ :sup:`2`
+   * - Core inside the outline
+     - 202.824 x 135.540 um
+     - 168.588 x 125.280 um, 2.16 um from each edge
+   * - West pins (IQ, M4)
+     - y = 20.460 to 51.660 um
+     - y = 10.236 to 41.436 um: the same order and spacing, 10.224 um lower
+   * - East pins (beam and index, M4)
+     - y = 5.100 to 81.324 um
+     - the same places
+   * - South pins (APB, clocks, resets, test, M5)
+     - x = 5.100 to 201.804 um
+     - x = 5.004 to 167.868 um: the same order, places scaled by 0.835 and kept at least
+       0.096 um apart
+   * - Supply pins (M9 straps)
+     - 41 VDD and 40 VSS, every 4.992 um
+     - 34 of each, every 4.992 um
+   * - Reserved M7 tracks
+     - 1,079 of 3,237
+     - 901 of 2,702, x = 0.016 + 0.192 k um, one closed for a stretch by a supply stack
+   * - Drop inside the block, worst rail
+     - 1.72% (12.0 mV) on VSS
+     - 1.81% (12.7 mV) on VSS, at a bank's clock buffer; 1.43% on VDD
+   * - Liberty models
+     - ``views/release-1.1/``
+     - ``views/release-2.0/orpiment_gob_ss.lib`` and ``orpiment_gob_ff.lib``
+   * - LEF abstract
+     - ``views/orpiment_gob.lef``
+     - ``views/release-2.0/orpiment_gob.lef``
+   * - Hold at FF left to the top level
+     - +10.4 ps
+     - +10.7 ps
+
+The pins keep their edges and their order along each edge, so the top level's routes to the FFT,
+the packer and the register port keep their topology. The FFT abuts the west edge, so its facing
+IQ pins must move down by 10.224 um to meet the block's, which now end below the ring macros of
+the lower core. The east pins are where they were, measured from the block's south edge. The
+south pins move with the narrower edge.
+
+The block's drop and the top level's still add up to the chip's budget, and the block leaves
+1.19% (about 8.3 mV) of its 3% share. The drop is an estimate for the same reason as release
+1.x's.
+
+The clock insertion changed with the new tree. The top level balances against these values
+instead of those of the table in Clocks above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Insertion, least
+     - Insertion, most
+     - Mean arrival
+   * - ``clk``
+     - SS
+     - 163.0 ps
+     - 211.8 ps
+     - 186.5 ps
+   * - ``clk``
+     - FF
+     - 103.0 ps
+     - 133.8 ps
+     - 115.7 ps
+   * - ``pclk``
+     - SS
+     - 41.0 ps
+     - 55.2 ps
+     - 49.7 ps
+   * - ``pclk``
+     - FF
+     - 25.3 ps
+     - 33.0 ps
+     - 29.8 ps
+
+The FFT's and the packer's registers that talk to the block should therefore be clocked about 187
+ps (SS) after the edge reaches ``clk``, 13 ps earlier than for release 1.x. Inside the block,
+sign-off read a register skew of 31 ps and a port-register skew of 10 ps in functional mode at SS.
+
+Release 2.0's figures come from the derivative's whole sign-off run (``signoff run
+signoff/orpiment_gob_compact.toml``) on the layout of commit 2e26284 (run record Compact
+closure), and the table of models above from ``make compact-views``, which builds the GDS,
+netlists, SPEF and integration constraints into ``build/compact/flow/views``. Its sign-off
+configuration is ``signoff/orpiment_gob_compact.toml``.

@@ -1190,6 +1190,93 @@ by nearest neighbour, so each shift path runs inside one leaf or from a later le
 one. Chains stitched by location before the tree ran between leaves freely, and 3,345 hold
 buffers sat on scan inputs.
 
+Compact derivative floorplan
+============================
+
+Release 2.0 is a second layout of release 1.1's function in a smaller outline, because the radio
+unit carries six instances and area is the cost that matters most after release. The netlist,
+ports, clocks, modes, budgets, macros, scan and clock gating are release 1.1's. The derivative has
+its own floorplan, macro and pin steps and its own settings, read only when the flow runs with
+``VARIANT=compact``, so release 1.0 and 1.1 rebuild unchanged.
+
+Outline
+-------
+
+We size the core by the same count as release 1.x. Release 1.1's synthesis gives 4,072.5
+um\ :sup:`2` of flops at their scan twin's area, 3,687.6 um\ :sup:`2` of other cells and 6,554.2
+um\ :sup:`2` of macros, so at 68% starting utilization
+
+    core area = (4,072.5 + 3,687.6 + 6,554.2) / 0.68 = 21,050 um\ :sup:`2`.
+
+At 1.35:1 the width is 168.57 um, rounded up to 3,122 sites (168.588 um), and the height 124.86
+um, rounded up to 464 rows (125.280 um). The outline was fixed from the first trial that routed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - width
+     - height
+     - ratio
+     - area
+   * - core
+     - 168.588 um
+     - 125.280 um
+     - 1.35:1
+     - 21,121 um\ :sup:`2` (67.8% at the floorplan)
+   * - die (core margin 2.16 um)
+     - 172.908 um
+     - 129.600 um
+     - 1.33:1
+     - 22,409 um\ :sup:`2`
+
+The aspect must lie between 1.2:1 and 1.5:1. Above 1.5:1 the core gets too low for the strip
+below the ring macros (at 1.6:1 a core of 183.4 by 114.7 um leaves 28.7 um there). At 1.2:1 the
+two macro rows fill the north edge but for 5.3 um on either side of the bank row. Three trials at
+1.2, 1.35 and 1.5 were each carried through routing, and 1.35 gave the best setup slack at global
+route and an SLVT share inside its limit, which the trial at 1.2:1 crossed (run record Compact
+outline trials).
+
+Macros
+------
+
+The eight macros still share the north edge. The ring row (4 x 16.72 + 2 x 12 = 90.88 um) starts at
+the west core edge as in release 1.x, and the bank row (4 x 8.36 + 2 x 12 = 57.44 um) stands east
+of it, in the middle of the 77.7 um that the ring leaves, with 10.1 um on either side. Both rows
+keep their mirrored pairs, 12 um pin channels and 2 um halos. The bank row is therefore no longer
+centred in the east half: the derivative is too narrow for that, and the banks sit above the
+power unit at the middle of the block instead.
+
+The ring macros are 84 um tall, so 41.28 um of the core's height is left below them for the IQ
+input, buffer A, the IQ pins and the start of the row stage, against 51.5 um in release 1.x. East
+of the bank row and below the banks (97 um) the sorter and the gather take the east side, with the
+output registers along the east edge.
+
+Pins
+----
+
+Each edge keeps its role and the order of its pins along the edge, which the derivative's pin step
+reads from release 1.x's abstract. The east pins keep their places exactly (y = 5.10 to 81.32 um on
+an edge of 129.6 um). The 132 west pins keep their spacing and move down as a whole by 10.2 um, to
+y = 10.22 to 41.45 um, so that they end below the ring macros' bottom edge at 43.44 um. The 119
+south pins are spread by the ratio of the die widths (0.835) and kept at least 0.096 um apart,
+over x = 5.0 to 167.9 um.
+
+Power grid and drop
+-------------------
+
+The grid is release 1.x's: M1 and M2 rails, minimum-width M7 straps every 4.992 um, M8 straps
+1.6 um wide every 10 um, M9 straps 0.8 um wide every 4.992 um as the supply pins, and the bank
+grid of M5 and M6 stripes at a 1.2 um pitch. Only the number of straps follows the outline.
+
+The same cells and macros now sit in 21,121 um\ :sup:`2` instead of 27,491, so the standard-cell
+current per unit area rises by 30%. Release 1.x read 1.72% on VSS and 1.48% on VDD. The macros'
+share does not change, since each macro keeps its own stacks and bank grid, so the standard-cells'
+share of the drop scales by about 1.3 and we expected about 2.2% at worst, against the 3% budget.
+Sign-off read 1.81% on VSS and 1.43% on VDD, both at the banks (a bank's clock buffer in the top row
+of a bank channel, and bank 1 itself), whose current did not change, so the drop rose by only 0.09
+points (run record Compact closure).
+
 Verification
 ============
 

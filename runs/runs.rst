@@ -217,6 +217,46 @@ One row for each run that decided something. Timing is in ps: setup at SS in fun
      - 0
      - 55,998 cells, 8,837 um2, 56.4%
      - Release 1.1
+   * - release 2.0 outline trial at 1.2:1 (scratch)
+     - work tree before 2e26284
+     - global route, then final stage
+     - +15.5 (global route), +34.5 (final)
+     - 0
+     - -0.3 (global route), +12.0 (final)
+     - 0
+     -
+     - 55,607 cells, 25.3% SLVT, 72.8%
+     - Compact outline trials
+   * - release 2.0 outline trial at 1.35:1 (scratch)
+     - work tree before 2e26284
+     - global route, then final stage
+     - +44.1 (global route), +52.0 (final)
+     - 0
+     - +3.6 (global route), +12.1 (final)
+     - 0
+     -
+     - 55,368 cells, 23.0% SLVT, 72.6%
+     - Compact outline trials
+   * - release 2.0 outline trial at 1.5:1 (scratch)
+     - work tree before 2e26284
+     - global route, then final stage
+     - +22.4 (global route), +27.6 (final)
+     - 0
+     - -6.6 (global route), +12.1 (final)
+     - 0
+     -
+     - 54,054 cells, 19.3% SLVT, 71.9%
+     - Compact outline trials
+   * - release 2.0 at the fixed outline, first whole sign-off (record missing)
+     - 2e26284
+     - sign-off, own checks
+     - +56.4
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 55,368 cells, 8,790 um2, 73.1%
+     - Compact closure
 
 Until the record Flow timing against sign-off, and the ECO stage, the router's own timer read
 setup about 50 ps worse than sign-off on the routed layouts, and hold within about 1 ps. Since

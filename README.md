@@ -15,7 +15,30 @@ Release 1.1 adds 134 cells to it without moving any, shown below over release 1.
 
 ![Release 1.1's new cells](doc/eco.png)
 
+Release 2.0 is release 1.1's function laid out again in a die 22.7% smaller, drawn at the same
+scale from its routed layout (`make doc-compact-picture`).
+
+![Release 2.0's routed layout](doc/compact.png)
+
 ## Status
+
+**Release 2.0**, the compact derivative, is not yet signed off. It lays out release 1.1's
+patched tree again at 68% starting utilization: core 168.588 by 125.280 um (1.35:1), die 172.908
+by 129.600 um (22,409 um2 against the goal of 22,500), the same pins in the same order along each
+edge. Its first whole sign-off run (`signoff/orpiment_gob_compact.toml`, on the layout of commit
+2e26284) passed every check but the record, which has no row for it until a run with `--record`
+writes one: setup +56.4 ps at SS, hold +10.7 ps at FF in both modes, skew 30.6 ps, IR 1.81%
+(runs/, records Compact outline trials and Compact closure). Every own check passed on its final
+netlist. The clean `make signoff RECORD=1` of all three layouts and the release run of the
+derivative are still to come. `make gds` and `make eco-gds` in a clean clone of commit 2e26284
+rebuilt release 1.0's and release 1.1's synthesized netlists, final DEFs and final netlists byte
+for byte equal to those of the landed releases.
+
+The derivative is built by `make compact-gds` in its own copy of the patched tree
+(`build/compact/tree`, whose `build/flow` is `build/compact/flow`) with `VARIANT=compact`. The
+flow then reads `flow/compact.tcl` after the shared settings and runs its own floorplan, macro
+and pin steps (`flow/compact_*.tcl`). Every other stage is shared and unchanged, so releases 1.0
+and 1.1 are built as before.
 
 **Release 1.1 is signed off** (tag `v1.1`). It puts the rank-0 beam's accumulated power into bits
 [123:102] of every index beat (`doc/interface.rst`, section Rank-0 power), and it is a functional
@@ -92,6 +115,15 @@ What stays open or unchecked:
   the nearest was taken; that shift path holds +17.8 ps at FF.
 - The timing models read up to 21 ps worse than the routed block on a few APB and `m_beam_tready`
   checks (listed in the integration notes). None reads better.
+- Release 2.0 keeps 10.7 ps of hold at FF and 23.0% SLVT, as close to their limits as release
+  1.x. Its timing models read up to 16.9 ps worse than the routed block on 49 port checks (APB
+  outputs' hold at SS the most), and none better.
+- Of the three outline trials only the chosen one (1.35:1) was signed off. The trials at 1.2:1 and
+  1.5:1 were judged by the flow's own timer and router (record Compact outline trials).
+- The floorplan check judges the aspect at the two decimals it prints, so a core of up to about
+  1.505:1 passes the 1.5:1 cap. Its settings items read only `set NAME VALUE` lines of the
+  settings files, it counts pairs of macros but not that there are two of them, and its pins item
+  would pass a layout with no pins.
 - LANES = 8 is not signed off. Its top-level testbench runs (`make check-lanes8`) pass all but
   the workload run, which at half the lanes runs past its time limit, since the rate halves.
 - The locked limits plan 104,000 cells, twice the statement of work's estimate of about 52,000
@@ -101,31 +133,33 @@ What stays open or unchecked:
 
 Figures come from `make signoff RECORD=1` of commit 0681a87 in a clean clone, which rebuilt both
 releases, recorded in `runs/signoff.csv`, and the project's own checks ran on both final netlists.
-Release 1.0's figures equal those of its release run on the layout of commit 0a5336b.
+Release 1.0's figures equal those of its release run on the layout of commit 0a5336b. Release
+2.0's column comes from its first whole sign-off run on the layout of commit 2e26284 (no record
+yet) and from the own checks on that layout's final netlist.
 
-| target | specification | release 1.0 | release 1.1 | source |
-|---|---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 941 ps | +53.3 ps (func), +1,579 ps (shift at 10 ns) | the same | sign-off slack |
-| hold at SS, TT and FF, 8 ps uncertainty | met | +29.3 / +19.6 / +10.5 ps in both modes | +29.3 / +19.6 / +10.4 ps | sign-off slack |
-| APB clock, asynchronous | 100 MHz | met in both modes; every crossing has its scheme | the same | sign-off slack, crossings |
-| modes | functional and scan shift at 100 MHz | both timed at SS, TT and FF | the same | sign-off corners |
-| west, east and south port budgets | 380 ps, 420 ps, 4 ns | in the SDC from the mean clock arrival; port skew 11 ps (func), 16 ps (shift) | port skew 13 ps (func), 16 ps (shift) | sign-off sdc, clocks |
-| clock tree | built, sharp edges | latency 210 ps mean at SS, skew 28 ps, slew 28 ps; balanced after the macros, chains stitched along its leaves | the same; new flops on their registers' leaves | sign-off clocks |
-| outline | about 1.5:1, 52% starting utilization | core 202.824 x 135.540 um (1.50:1), 52.0% at the floorplan, 56.4% routed; die 28,971 um2 against the goal of 28,972 | the same outline, 56.4% routed | floorplan report, sign-off placement |
-| signal layers | M1 to M7, one M7 track in three kept free | met; 3,169 M7 positions, every third reserved | the same | `make check-floorplan`, sign-off routing |
-| power grid | M8 and M9 | M9 straps are the supply pins; M8/M9 mesh over M7 straps, M2 rails, bank grids | the same | `flow/pdn.tcl` |
-| static IR drop | at most 3% per rail | 1.72% (12.0 mV) on VSS, 1.48% on VDD, estimate | the same | sign-off ir |
-| SLVT share | at most 25% of cells | 23.5% (13,103 of 55,864) | 23.4% | `make check-vt` |
-| idle power | at most 14% of full load (TT) | 6.1% (1.77 of 28.98 mW of standard cells) | 6.1% | `make check-power` |
-| a third of groups enabled | at most 45% of full load | 40.9% (11.86 mW) | 40.9% | `make check-power` |
-| clock gating | at least 92% of flops | 97.8% (10,872 of 11,121) | 97.8% | `make check-gating` |
-| full scan | every flop but the synchronizers' | 11,105 scan flops in 16 chains, all shifted | 11,149, all shifted | `make check-scan-shift` |
-| throughput | at least 66.0 subcarriers/us | 66.42 | 66.42 | testbench workload run |
-| size | about 52,000 cells | 44,585 logic cells after synthesis; 55,864 placed, with 3,586 hold buffers | 44,615 after synthesis of the patched RTL; 55,998 placed | sign-off size, placement |
-| DRC, LVS, routing | clean | 0 DRC violations, LVS pass, 0 router violations | the same | sign-off drc, lvs, routing |
-| hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | `make views`; LEF and Liberty committed and rebuilt equal; models never read better than the block | `make eco-views`; the same LEF, Liberty with the new bits' arcs | sign-off rebuilt, `make check-view-timing`, `check-view-lef` |
-| function | testbench, coverage, mutants | 10 runs pass on RTL and netlists; 100% lines, 99.6% branches; mutants 93% and 95% | 11 runs, rank_power added; the same coverage and mutant scores | sign-off bench, gatesim, coverage, mutants |
-| ECO (release 1.1) | no start cell moved, fewer than 300 cells added, setup and hold as release 1.0 | | 0 moved, 134 added, 238 nets rerouted (limit 242) | sign-off frozen, goals |
+| target | specification | release 1.0 | release 1.1 | release 2.0 | source |
+|---|---|---|---|---|---|
+| core clock, setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 941 ps | +53.3 ps (func), +1,579 ps (shift at 10 ns) | the same | +56.4 ps (func), +1,505 ps (shift) | sign-off slack |
+| hold at SS, TT and FF, 8 ps uncertainty | met | +29.3 / +19.6 / +10.5 ps in both modes | +29.3 / +19.6 / +10.4 ps | +27.8 / +17.4 / +10.7 ps in both modes (goal at FF: at least +10) | sign-off slack |
+| APB clock, asynchronous | 100 MHz | met in both modes; every crossing has its scheme | the same | the same | sign-off slack, crossings |
+| modes | functional and scan shift at 100 MHz | both timed at SS, TT and FF | the same | the same | sign-off corners |
+| west, east and south port budgets | 380 ps, 420 ps, 4 ns | in the SDC from the mean clock arrival; port skew 11 ps (func), 16 ps (shift) | port skew 13 ps (func), 16 ps (shift) | port skew 10 ps (func), 16 ps (shift) | sign-off sdc, clocks |
+| clock tree | built, sharp edges | latency 210 ps mean at SS, skew 28 ps, slew 28 ps; balanced after the macros, chains stitched along its leaves | the same; new flops on their registers' leaves | latency 215 ps mean at SS, skew 31 ps, slew 33 ps | sign-off clocks |
+| outline | about 1.5:1, 52% starting utilization | core 202.824 x 135.540 um (1.50:1), 52.0% at the floorplan, 56.4% routed; die 28,971 um2 against the goal of 28,972 | the same outline, 56.4% routed | core 168.588 x 125.280 um (1.35:1), 67.8% at the floorplan, 73.1% routed; die 22,409 um2 against the goal of 22,500 | floorplan report, sign-off placement |
+| signal layers | M1 to M7, one M7 track in three kept free | met; 3,169 M7 positions, every third reserved | the same | met; 2,634 M7 positions, every third reserved | `make check-floorplan`, sign-off routing |
+| power grid | M8 and M9 | M9 straps are the supply pins; M8/M9 mesh over M7 straps, M2 rails, bank grids | the same | the same grid; 34 M9 straps of each net | `flow/pdn.tcl` |
+| static IR drop | at most 3% per rail | 1.72% (12.0 mV) on VSS, 1.48% on VDD, estimate | the same | 1.81% (12.7 mV) on VSS, 1.43% on VDD, estimate | sign-off ir |
+| SLVT share | at most 25% of cells | 23.5% (13,103 of 55,864) | 23.4% | 23.0% (12,724 of 55,368) | `make check-vt` |
+| idle power | at most 14% of full load (TT) | 6.1% (1.77 of 28.98 mW of standard cells) | 6.1% | 6.3% (1.79 of 28.57 mW) | `make check-power` |
+| a third of groups enabled | at most 45% of full load | 40.9% (11.86 mW) | 40.9% | 41.0% (11.72 mW) | `make check-power` |
+| clock gating | at least 92% of flops | 97.8% (10,872 of 11,121) | 97.8% | 97.8% (10,916 of 11,165) | `make check-gating` |
+| full scan | every flop but the synchronizers' | 11,105 scan flops in 16 chains, all shifted | 11,149, all shifted | 11,149, all shifted | `make check-scan-shift` |
+| throughput | at least 66.0 subcarriers/us | 66.42 | 66.42 | 66.42 | testbench workload run |
+| size | about 52,000 cells | 44,585 logic cells after synthesis; 55,864 placed, with 3,586 hold buffers | 44,615 after synthesis of the patched RTL; 55,998 placed | 44,615 after synthesis; 55,368 placed, with 3,865 hold buffers | sign-off size, placement |
+| DRC, LVS, routing | clean | 0 DRC violations, LVS pass, 0 router violations | the same | the same | sign-off drc, lvs, routing |
+| hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | `make views`; LEF and Liberty committed and rebuilt equal; models never read better than the block | `make eco-views`; the same LEF, Liberty with the new bits' arcs | `make compact-views`; LEF and Liberty in `views/release-2.0/`, rebuilt equal; models never read better than the block | sign-off rebuilt, `make check-view-timing`, `check-view-lef` |
+| function | testbench, coverage, mutants | 10 runs pass on RTL and netlists; 100% lines, 99.6% branches; mutants 93% and 95% | 11 runs, rank_power added; the same coverage and mutant scores | the same runs, coverage and mutant scores as release 1.1 | sign-off bench, gatesim, coverage, mutants |
+| ECO (release 1.1) | no start cell moved, fewer than 300 cells added, setup and hold as release 1.0 | | 0 moved, 134 added, 238 nets rerouted (limit 242) |  | sign-off frozen, goals |
 
 ## Building and testing
 
@@ -143,13 +177,16 @@ and holds the design with its stitched chains to the floorplan targets (`make ch
 and `make check-floorplan-case`, which must fail on a pin placed on the wrong edge). Last it makes
 release 1.1's patched tree (`make eco-tree`), runs the same sign-off groups on it with
 `signoff/orpiment_gob_eco.toml`, and runs its testbench on four bad patches, each of which must
-fail (`make check-eco-bench-cases`). CI builds neither release's layout to the end.
+fail (`make check-eco-bench-cases`). For release 2.0 it runs the derivative's flow through the
+clock tree (`make compact-cts`), `signoff run --early` on its placed DEF with
+`signoff/orpiment_gob_compact.toml`, and the floorplan check on it with the derivative's outline
+targets and both bad inputs (`make compact-floorplan-check`). CI builds no layout to the end.
 
 | target | what it does |
 |---|---|
 | `make synth`, `place`, `cts`, `route`, `eco`, `final`, `gds` | the flow, one database per stage under `build/flow/` |
 | `make picture`, `picture-final`, `doc-picture`, `doc-units-picture` | pictures of the placed and the routed layout, and of the placed units in colour |
-| `make signoff` | both releases to GDS, their hand-off views, the whole sign-off run of each and the own checks on each final netlist (`RECORD=1` renews `runs/signoff.csv`) |
+| `make signoff` | the three releases to GDS, their hand-off views, the whole sign-off run of each and the own checks on each final netlist (`RECORD=1` renews `runs/signoff.csv`) |
 | `make eco-tree`, `eco-synth`, `eco-patch`, `eco-layout`, `eco-gds` | release 1.1: the patched tree, synthesis of its RTL, the patch, the layout ECO on release 1.0's final database, and the flow's ECO and final stages, under `build/eco/` |
 | `make eco-views`, `eco-copy-views`, `eco-own-checks` | release 1.1's views (built in the patched tree), the copy of its Liberty into `views/release-1.1/`, and the own checks on its final netlist |
 | `make views`, `copy-views` | the hand-off views under `build/flow/views/`, and the copy of the LEF and Liberty into `views/` |
@@ -160,6 +197,10 @@ fail (`make check-eco-bench-cases`). CI builds neither release's layout to the e
 | `make check-equivalent-mutants` | proofs that the three mutants the mutation check leaves alive change no output |
 | `make check-*-case` | each of the project's own checks on its bad input, where it must fail; `check-eco-stops-case` stops the ECO stage on a bad input for each of its three stops, `check-eco-pin-access-case` makes the router stop once in the layout ECO, which must route again |
 | `make check-eco-bench-cases` | release 1.1's testbench on four bad patches of the patched tree |
+| `make compact-tree`, `compact-place`, `compact-cts`, `compact-gds` | release 2.0: its copy of the patched tree and the derivative's flow to placement, the clock tree or GDS, under `build/compact/` |
+| `make compact-views`, `compact-copy-views`, `compact-own-checks`, `compact-floorplan-check` | release 2.0's views, the copy of its LEF and Liberty into `views/release-2.0/`, the own checks on its final netlist, and its floorplan check with both bad inputs |
+| `make doc-compact-picture` | the picture of release 2.0's routed layout |
+| `make path-groups PATH_STAGE=global_route` | the worst paths by group of a stage's database, as the run records give them |
 
 `build/` is best made a link to a folder outside the checkout. A stage reruns when the content of
 its inputs changes.
@@ -175,10 +216,10 @@ its inputs changes.
 | `tests/` | unit benches, the model's self-test, the scan, four-state and power wrappers, and `cases/` with the project's own test inputs |
 | `sim/` | simulation models of the kit cells and macros instantiated in the RTL, for the project's own simulations |
 | `constraints/` | SDC by clock and interface, modes `func` and `shift` |
-| `flow/` | the layout stages, in OpenROAD commands |
-| `scripts/` | the project's own checks |
+| `flow/` | the layout stages, in OpenROAD commands, and release 2.0's settings and floorplan, macro and pin steps (`compact*.tcl`) |
+| `scripts/` | the project's own checks, and the floorplan check's outline targets of each layout (`floorplan_targets/`) |
 | `tools/` | everything that names the tools or holds their options |
-| `signoff/` | the sign-off configurations of both releases and their shared part, the locked limits and the pending list |
+| `signoff/` | the sign-off configurations of the three releases and their shared part, the locked limits and the pending list |
 | `doc/` | specification, interface, design review, integration notes |
-| `views/` | the committed LEF abstract and Liberty models, made by `make views copy-views`, and release 1.1's Liberty models in `views/release-1.1/` (`make eco-copy-views`) |
+| `views/` | the committed LEF abstract and Liberty models, made by `make views copy-views`, release 1.1's Liberty models in `views/release-1.1/` (`make eco-copy-views`), and release 2.0's LEF and Liberty models in `views/release-2.0/` (`make compact-copy-views`) |
 | `runs/` | the run table, the run records and the recorded sign-off figures |
