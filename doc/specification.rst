@@ -1260,14 +1260,18 @@ reads from release 1.x's abstract. The east pins keep their places exactly (y = 
 an edge of 129.6 um). The 132 west pins keep their spacing and move down as a whole by 10.2 um, to
 y = 10.22 to 41.45 um, so that they end below the ring macros' bottom edge at 43.44 um. The 119
 south pins are spread by the ratio of the die widths (0.835) and kept at least 0.096 um apart,
-over x = 5.0 to 167.9 um.
+over x = 5.0 to 167.9 um. That is 132 pins on the 36.4 um of west edge between the corner keep-out
+and the ring's halo (3.6 a micron, against 2.8 in release 1.x), 262 on the 129.6 um east edge and
+119 on the 172.9 um south edge, all far below the 10.4 pins a micron that the M4 and M5 tracks
+allow at the pin step's 0.096 um spacing.
 
 Power grid and drop
 -------------------
 
 The grid is release 1.x's: M1 and M2 rails, minimum-width M7 straps every 4.992 um, M8 straps
 1.6 um wide every 10 um, M9 straps 0.8 um wide every 4.992 um as the supply pins, and the bank
-grid of M5 and M6 stripes at a 1.2 um pitch. Only the number of straps follows the outline.
+grid of M5 and M6 stripes at a 1.2 um pitch. Only the number of straps follows the outline: 34
+M9 straps of each net across the 172.9 um die, against 41 and 40 in release 1.x.
 
 The same cells and macros now sit in 21,121 um\ :sup:`2` instead of 27,491, so the standard-cell
 current per unit area rises by 30%. Release 1.x read 1.72% on VSS and 1.48% on VDD. The macros'
