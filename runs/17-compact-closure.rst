@@ -122,6 +122,30 @@ The shorter wires (7% less) gave back the setup that the denser placement cost.
      - none
      -
 
+Clean run of all three layouts, commit 9796f63
+----------------------------------------------
+
+``make signoff RECORD=1`` in a clean clone of commit 9796f63 rebuilt the three layouts from
+synthesis, at four threads, built their views, ran the three sign-off configurations with
+``--record`` and the own checks on each final netlist, in 93 minutes. Release 1.0's and 1.1's
+synthesized netlists, final DEFs and final netlists were byte for byte those of the landed
+releases, and the derivative's were those of the working build above, so its figures are the
+same.
+
+.. code-block:: text
+
+   SIGNOFF PASS orpiment_gob: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF PASS orpiment_gob_eco: 30 passed; not applicable: antenna, levels, faults, record
+   PASS  frozen       2 of 2 items passed, 423 s
+   PASS  ir           2 of 2 items passed, 1192 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS orpiment_gob_compact: 30 passed; not applicable: antenna, levels, faults, record
+
+Every own check passed on the derivative's final netlist: scan shift through 16 chains of 11,149
+flops, four-state runs on RTL and netlist, idle 6.3% and a third of groups 41.0% of full load,
+97.8% of flops gated, SLVT 23.0%, both view checks, and the floorplan check with 14 items.
+
 Static drop
 -----------
 

@@ -19,6 +19,26 @@ orpiment_gob,setup_slack_ns,0.053288
 orpiment_gob,synth_cells,44828
 orpiment_gob,timed_endpoints,46896
 orpiment_gob,wire_length_um,341867
+orpiment_gob_compact,bench_idle_end_ns,12912.9
+orpiment_gob_compact,bench_idle_start_ns,2912.9
+orpiment_gob_compact,bench_partial_end_ns,33392.8
+orpiment_gob_compact,bench_partial_start_ns,16966.7
+orpiment_gob_compact,bench_subcarriers_per_us,66.42
+orpiment_gob_compact,bench_workload_end_ns,66219.6
+orpiment_gob_compact,bench_workload_start_ns,16911.2
+orpiment_gob_compact,cell_area_um2,8789.73
+orpiment_gob_compact,core_area_um2,21120.7
+orpiment_gob_compact,die_area_um2,22408.9
+orpiment_gob_compact,excepted_endpoints,2248
+orpiment_gob_compact,exceptions,13
+orpiment_gob_compact,hold_slack_ns,0.010739
+orpiment_gob_compact,max_delays_ns,10.941
+orpiment_gob_compact,period_ns,0.941
+orpiment_gob_compact,power_mw,83.2189
+orpiment_gob_compact,setup_slack_ns,0.056425
+orpiment_gob_compact,synth_cells,44837
+orpiment_gob_compact,timed_endpoints,47116
+orpiment_gob_compact,wire_length_um,320977
 orpiment_gob_eco,bench_idle_end_ns,12912.9
 orpiment_gob_eco,bench_idle_start_ns,2912.9
 orpiment_gob_eco,bench_partial_end_ns,33392.8

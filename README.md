@@ -22,17 +22,19 @@ scale from its routed layout (`make doc-compact-picture`).
 
 ## Status
 
-**Release 2.0**, the compact derivative, is not yet signed off. It lays out release 1.1's
+**Release 2.0**, the compact derivative, passes its whole sign-off. It lays out release 1.1's
 patched tree again at 68% starting utilization: core 168.588 by 125.280 um (1.35:1), die 172.908
-by 129.600 um (22,409 um2 against the goal of 22,500), the same pins in the same order along each
-edge. Its first whole sign-off run (`signoff/orpiment_gob_compact.toml`, on the layout of commit
-2e26284) passed every check but the record, which has no row for it until a run with `--record`
-writes one: setup +56.4 ps at SS, hold +10.7 ps at FF in both modes, skew 30.6 ps, IR 1.81%
-(runs/, records Compact outline trials and Compact closure). Every own check passed on its final
-netlist. The clean `make signoff RECORD=1` of all three layouts and the release run of the
-derivative are still to come. `make gds` and `make eco-gds` in a clean clone of commit 2e26284
-rebuilt release 1.0's and release 1.1's synthesized netlists, final DEFs and final netlists byte
-for byte equal to those of the landed releases.
+by 129.600 um (22,409 um2 against the goal of 22,500, 22.7% below release 1.x), the same pins in
+the same order along each edge. `make signoff RECORD=1` in a clean clone of commit 9796f63
+rebuilt all three layouts from synthesis in 93 minutes and gave **SIGNOFF PASS** for
+`signoff/orpiment_gob.toml` (29 checks), `signoff/orpiment_gob_eco.toml` (30) and
+`signoff/orpiment_gob_compact.toml` (30, the record written), and every own check passed on each
+final netlist. It wrote release 2.0's rows of `runs/signoff.csv`, and the figures of its column
+below come from it: setup +56.4 ps at SS, hold +10.7 ps at FF in both modes, skew 30.6 ps, IR
+1.81% (`runs/`, records Compact outline trials and Compact closure). Release 1.0's and release
+1.1's synthesized netlists, final DEFs and final netlists in that clone were byte for byte equal
+to those of the landed releases, as they were in a clean clone of commit 2e26284, the first with
+the derivative's steps. The release run of the derivative is still to come.
 
 The derivative is built by `make compact-gds` in its own copy of the patched tree
 (`build/compact/tree`, whose `build/flow` is `build/compact/flow`) with `VARIANT=compact`. The
@@ -134,8 +136,8 @@ What stays open or unchecked:
 Figures come from `make signoff RECORD=1` of commit 0681a87 in a clean clone, which rebuilt both
 releases, recorded in `runs/signoff.csv`, and the project's own checks ran on both final netlists.
 Release 1.0's figures equal those of its release run on the layout of commit 0a5336b. Release
-2.0's column comes from its first whole sign-off run on the layout of commit 2e26284 (no record
-yet) and from the own checks on that layout's final netlist.
+2.0's column comes from `make signoff RECORD=1` of commit 9796f63 in a clean clone, which rebuilt
+all three layouts and ran the own checks on each.
 
 | target | specification | release 1.0 | release 1.1 | release 2.0 | source |
 |---|---|---|---|---|---|
