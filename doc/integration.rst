@@ -669,8 +669,8 @@ The FFT's and the packer's registers that talk to the block should therefore be 
 ps (SS) after the edge reaches ``clk``, 13 ps earlier than for release 1.x. Inside the block,
 sign-off read a register skew of 31 ps and a port-register skew of 10 ps in functional mode at SS.
 
-Release 2.0's figures come from the derivative's whole sign-off run (``signoff run
-signoff/orpiment_gob_compact.toml``) on the layout of commit 2e26284 (run record Compact
-closure), and the table of models above from ``make compact-views``, which builds the GDS,
+Release 2.0's figures come from ``make signoff RECORD=1`` of commit 9796f63 in a clean clone,
+whose derivative layout equals that of commit 2e26284 (run record Compact closure), and the
+insertion delays from the models that ``make compact-views`` wrote there. That target builds the GDS,
 netlists, SPEF and integration constraints into ``build/compact/flow/views``. Its sign-off
 configuration is ``signoff/orpiment_gob_compact.toml``.

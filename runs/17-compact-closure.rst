@@ -146,6 +146,19 @@ Every own check passed on the derivative's final netlist: scan shift through 16 
 flops, four-state runs on RTL and netlist, idle 6.3% and a third of groups 41.0% of full load,
 97.8% of flops gated, SLVT 23.0%, both view checks, and the floorplan check with 14 items.
 
+Release run, commit 05960cc
+---------------------------
+
+The same clone, moved to commit 05960cc (which adds only the recorded figures and documents), ran
+``signoff run signoff/orpiment_gob_compact.toml --release`` on the layout it had built: SIGNOFF
+PASS with 31 checks, the record comparing all 22 of its items, as a release with nothing left
+out.
+
+.. code-block:: text
+
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS orpiment_gob_compact: 31 passed; not applicable: antenna, levels, faults
+
 Static drop
 -----------
 

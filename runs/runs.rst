@@ -267,6 +267,16 @@ One row for each run that decided something. Timing is in ps: setup at SS in fun
      - 0
      - 55,368 cells, 8,790 um2, 73.1%
      - Compact closure
+   * - release 2.0, signoff run --release in the same clone
+     - 05960cc
+     - sign-off, record compared
+     - +56.4
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 55,368 cells, 8,790 um2, 73.1%
+     - Compact closure
 
 Until the record Flow timing against sign-off, and the ECO stage, the router's own timer read
 setup about 50 ps worse than sign-off on the routed layouts, and hold within about 1 ps. Since

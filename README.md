@@ -22,7 +22,7 @@ scale from its routed layout (`make doc-compact-picture`).
 
 ## Status
 
-**Release 2.0**, the compact derivative, passes its whole sign-off. It lays out release 1.1's
+**Release 2.0**, the compact derivative, is signed off (tag `v2.0`). It lays out release 1.1's
 patched tree again at 68% starting utilization: core 168.588 by 125.280 um (1.35:1), die 172.908
 by 129.600 um (22,409 um2 against the goal of 22,500, 22.7% below release 1.x), the same pins in
 the same order along each edge. `make signoff RECORD=1` in a clean clone of commit 9796f63
@@ -34,7 +34,11 @@ below come from it: setup +56.4 ps at SS, hold +10.7 ps at FF in both modes, ske
 1.81% (`runs/`, records Compact outline trials and Compact closure). Release 1.0's and release
 1.1's synthesized netlists, final DEFs and final netlists in that clone were byte for byte equal
 to those of the landed releases, as they were in a clean clone of commit 2e26284, the first with
-the derivative's steps. The release run of the derivative is still to come.
+the derivative's steps. `signoff run signoff/orpiment_gob_compact.toml --release` in the same
+clone, at commit 05960cc, then gave **SIGNOFF PASS** with 31 checks, the record included, as a
+release with nothing open. CI (`.ci/run`) passed on a clean clone of commit 05960cc in 25 minutes
+with the release run beside it, and in 17 minutes on commit 6ba8138 with a whole sign-off beside
+it.
 
 The derivative is built by `make compact-gds` in its own copy of the patched tree
 (`build/compact/tree`, whose `build/flow` is `build/compact/flow`) with `VARIANT=compact`. The
@@ -75,12 +79,14 @@ outline is core 202.824 by 135.540 um and die 207.144 by 139.860 um. Every row o
 review (`doc/design_review.rst`) names the test or run that covers it, rows E1 to E7 those of
 release 1.1.
 
-`make views` and `make eco-views` build the hand-off views of each release (GDS, LEF abstract,
-Liberty at SS and FF, netlists, SPEF and the integration constraints). The LEF is the same for
-both and is committed once under `views/`, release 1.0's Liberty files beside it and release
-1.1's under `views/release-1.1/`, and sign-off holds them equal to a fresh build.
-`doc/integration.rst` is written for the team that places the block, with a section on what
-release 1.1 changes.
+`make views`, `make eco-views` and `make compact-views` build the hand-off views of each release
+(GDS, LEF abstract, Liberty at SS and FF, netlists, SPEF and the integration constraints). The LEF
+of releases 1.0 and 1.1 is the same and is committed once under `views/`, release 1.0's Liberty
+files beside it and release 1.1's under `views/release-1.1/`. Release 2.0's LEF and Liberty files
+are under `views/release-2.0/`. Sign-off holds every committed view equal to a fresh build.
+`doc/integration.rst` is written for the team that places the block, with sections on what
+releases 1.1 and 2.0 change (for 2.0: the outline, the IQ pins 10.224 um lower, the south pins'
+new places, the drop and the insertion delays).
 
 What stays open or unchecked:
 
