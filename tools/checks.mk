@@ -59,8 +59,8 @@ check-equivalence: $(CHECK_LIBERTY)
 # stitched the chains. Each layout has its own outline targets, and a
 # derivative's settings file is read after the shared one.
 FLOORPLAN_DEF ?= build/flow/cts.def
-FLOORPLAN_TARGETS ?= scripts/floorplan_targets/$(or $(VARIANT),release-1).tcl
-FLOORPLAN_SETTINGS ?= flow/settings.tcl $(if $(VARIANT),flow/$(VARIANT).tcl)
+FLOORPLAN_TARGETS ?= scripts/floorplan_targets/$(or $(firstword $(VARIANT)),release-1).tcl
+FLOORPLAN_SETTINGS ?= flow/settings.tcl $(foreach variant,$(VARIANT),flow/$(variant).tcl)
 
 .PHONY: check-floorplan
 check-floorplan:
