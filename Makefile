@@ -21,10 +21,13 @@ design_field = $(shell python3 -c 'import json; value = json.load(open("design.j
 RTL_FILES := $(call design_field,files)
 SDC_FILES := $(wildcard constraints/*.sdc)
 FUNC_SDC := constraints/func.sdc
-SETTINGS := flow/settings.tcl $(if $(VARIANT),flow/$(VARIANT).tcl)
+# VARIANT names a derivative, and a derivative of it after it.
+SETTINGS := flow/settings.tcl $(foreach variant,$(VARIANT),flow/$(variant).tcl)
 
-# A derivative layout has floorplan, macro and pin steps of its own.
-variant_step = flow/$(if $(VARIANT),$(VARIANT)_)$(1).tcl
+# A derivative layout has floorplan, macro and pin steps of its own, and
+# its own derivative may add a step to placement.
+variant_step = flow/$(if $(VARIANT),$(firstword $(VARIANT))_)$(1).tcl
+PLACE_STEPS := $(wildcard $(foreach variant,$(VARIANT),flow/$(variant)_place.tcl))
 FLOORPLAN_STEP := $(call variant_step,floorplan)
 MACROS_STEP := $(call variant_step,macros)
 PINS_STEP := $(call variant_step,pins)
@@ -86,7 +89,7 @@ $(FLOW_DIR)/scan.odb: $(FLOW_DIR)/reserve.odb FORCE
 	$(call stage,$@,$< flow/scan.tcl $(SETTINGS),$(call layout_command,flow/scan.tcl))
 
 $(FLOW_DIR)/placed.def: $(FLOW_DIR)/scan.odb FORCE
-	$(call stage,$@,$< flow/place.tcl $(SDC_FILES) $(SETTINGS) $(TOOL_FILES),FLOW_SDC=$(FUNC_SDC) $(call layout_command,flow/place.tcl))
+	$(call stage,$@,$< flow/place.tcl $(PLACE_STEPS) $(SDC_FILES) $(SETTINGS) $(TOOL_FILES),FLOW_SDC=$(FUNC_SDC) $(call layout_command,flow/place.tcl))
 
 $(FLOW_DIR)/placed.png: $(FLOW_DIR)/placed.def FORCE
 	$(call stage,$@,$< flow/picture.tcl $(SETTINGS),FLOW_PICTURE=placed $(call picture_command,flow/picture.tcl))
@@ -414,6 +417,47 @@ compact-own-checks: compact-tree
 doc-compact-picture:
 	@test -s $(COMPACT_FLOW)/final.def || { echo "doc-compact-picture: no $(COMPACT_FLOW)/final.def, run make compact-gds first"; exit 1; }
 	FLOW_BUILD_DIR=$(COMPACT_FLOW) FLOW_PICTURE=final FLOW_PICTURE_RESOLUTION=0.45 FLOW_PICTURE_OUTPUT=doc/compact.png $(call picture_command,flow/picture.tcl)
+
+# Release 2.1
+# Release 2.0's layout with spare cells for later metal-only changes. It
+# is built like the derivative, in a copy of release 1.1's patched tree
+# with a flow folder of its own, and the spare step runs in placement.
+SPARES_DIR := build/spares
+SPARES_TREE := $(SPARES_DIR)/tree
+SPARES_FLOW := $(SPARES_DIR)/flow
+SPARES_MAKE = $(MAKE) -C $(SPARES_TREE) VARIANT="compact spares"
+SPARES_VIEWS := views/release-2.1
+
+.PHONY: spares-tree spares-place spares-cts spares-gds spares-views spares-copy-views spares-own-checks spares-floorplan-check
+spares-tree:
+	@$(MAKE) --no-print-directory eco-tree ECO_DIR=$(SPARES_DIR)
+
+spares-place: spares-tree
+	$(SPARES_MAKE) place
+
+spares-cts: spares-tree
+	$(SPARES_MAKE) cts
+
+spares-gds: spares-tree
+	$(SPARES_MAKE) gds picture-final
+
+spares-views: spares-tree
+	$(SPARES_MAKE) views
+
+spares-copy-views: spares-views
+	@mkdir -p $(SPARES_VIEWS)
+	cp $(SPARES_FLOW)/views/$(VIEW_TOP).lef $(foreach corner,$(VIEW_CORNERS),$(SPARES_FLOW)/views/$(VIEW_TOP)_$(corner).lib) $(SPARES_VIEWS)/
+
+spares-floorplan-check: spares-tree
+	$(SPARES_MAKE) check-floorplan
+
+spares-own-checks: spares-tree
+	$(SPARES_MAKE) check-scan-shift SCAN_NETLIST=build/flow/final.v
+	$(SPARES_MAKE) check-xprop
+	$(SPARES_MAKE) check-xprop XPROP_NETLIST=build/flow/final.v
+	$(SPARES_MAKE) check-power check-gating check-vt
+	$(SPARES_MAKE) check-view-timing check-view-lef
+	$(SPARES_MAKE) check-floorplan
 
 # Worst paths by group of a stage's database, as the run records give them
 # (PATH_STAGE: placed, cts or global_route)

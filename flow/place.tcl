@@ -28,6 +28,11 @@ foreach inst [$block getInsts] {
 
 # Global placement
 global_placement -timing_driven -density $PLACE_DENSITY
+
+# A derivative's own step on the globally placed design
+if {[info exists global_placement_step]} {
+    source $global_placement_step
+}
 write_db $build_dir/global.odb
 check_constrained
 check_supply_pins

@@ -314,7 +314,10 @@ proc fail {message} {
     exit 1
 }
 
-# A derivative layout reads its own settings after these.
-if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) ne ""} {
-    source [file join $flow_dir $::env(FLOW_VARIANT).tcl]
+# A derivative layout reads its own settings after these, and a
+# derivative of a derivative after those of its base.
+if {[info exists ::env(FLOW_VARIANT)]} {
+    foreach variant $::env(FLOW_VARIANT) {
+        source [file join $flow_dir $variant.tcl]
+    }
 }
