@@ -79,7 +79,11 @@ def main():
     if errors:
         sys.exit(f"gds: {errors} errors, {arguments.output} not written")
 
-    output.write(arguments.output)
+    # No time stamps, so that a rebuild gives the same bytes and the
+    # release notes' checksums can be compared.
+    save_options = db.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = False
+    output.write(arguments.output, save_options)
     print(f"gds: wrote {arguments.output} with {output.cells()} cells")
 
 
