@@ -57,8 +57,10 @@ check-equivalence: $(CHECK_LIBERTY)
 
 # Floorplan and scan targets on the design once the clock tree stage has
 # stitched the chains. Each layout has its own outline targets, and a
-# derivative's settings file is read after the shared one.
-FLOORPLAN_DEF ?= build/flow/cts.def
+# derivative's settings file is read after the shared one. A layout patched
+# by the ECO flow has no clock tree stage of its own and is checked on its
+# final DEF.
+FLOORPLAN_DEF ?= $(firstword $(wildcard build/flow/cts.def build/flow/final.def) build/flow/cts.def)
 FLOORPLAN_TARGETS ?= scripts/floorplan_targets/$(or $(firstword $(VARIANT)),release-1).tcl
 FLOORPLAN_SETTINGS ?= flow/settings.tcl $(foreach variant,$(VARIANT),flow/$(variant).tcl)
 
@@ -73,30 +75,60 @@ check-floorplan:
 		grep -E '^(PASS|FAIL|OPEN) |passed|rror' $(CHECK_DIR)/floorplan.log; \
 		exit $$status
 
-# The same check must fail on a bad input under each set of targets: a pin
-# on the wrong edge under release 1.x's, and an outline at 1.6:1 under the
-# compact derivative's. Both read the shared settings alone, so that the
-# cases do not depend on a derivative's file.
+# The same check must fail on each bad input with the case's own line.
+# The small outlines stand alone and read the shared settings only: a pin
+# on the wrong edge under release 1.x's targets, and outlines at 1.6:1 and
+# 1.503:1 under the compact derivative's. The other cases are the layout's
+# own DEF and settings with one fault put in, under its own targets.
+FLOORPLAN_CASE_DIR := $(CHECK_DIR)/floorplan_cases
+FLOORPLAN_RELEASE_1 := scripts/floorplan_targets/release-1.tcl
+FLOORPLAN_COMPACT := scripts/floorplan_targets/compact.tcl
+
+# Inputs: DEF, targets and settings
+FLOORPLAN_CASE.pin_on_wrong_edge := tests/cases/pin_on_wrong_edge.def $(FLOORPLAN_RELEASE_1) flow/settings.tcl
+FLOORPLAN_CASE.compact_wide_outline := tests/cases/compact_wide_outline.def $(FLOORPLAN_COMPACT) flow/settings.tcl
+FLOORPLAN_CASE.compact_outline_1503 := $(FLOORPLAN_CASE_DIR)/compact_outline_1503.def $(FLOORPLAN_COMPACT) flow/settings.tcl
+FLOORPLAN_CASE.settings_written_forms := $(FLOORPLAN_DEF) $(FLOORPLAN_TARGETS) \
+	$(FLOORPLAN_SETTINGS) tests/cases/settings_written_forms.tcl
+FLOORPLAN_CASE.macro_backs_apart := $(FLOORPLAN_CASE_DIR)/macro_backs_apart.def $(FLOORPLAN_TARGETS) $(FLOORPLAN_SETTINGS)
+FLOORPLAN_CASE.pins_removed := $(FLOORPLAN_CASE_DIR)/pins_removed.def $(FLOORPLAN_TARGETS) $(FLOORPLAN_SETTINGS)
+
+# Lines the cases must fail with
+FLOORPLAN_CASE_LINE.pin_on_wrong_edge := FAIL pins: s_iq_tvalid on south edge, wants west; \
+	510 of the design's 513 ports have no pin: clk, rst_n, pclk, presetn, s_iq_tdata[0]
+FLOORPLAN_CASE_LINE.compact_wide_outline := FAIL outline: core 183.38 by 114.75 um, 1.60:1 east-west, target 1.2:1 to 1.5:1
+FLOORPLAN_CASE_LINE.compact_outline_1503 := FAIL outline: core 178.15 by 118.53 um, 1.503:1 east-west, target 1.2:1 to 1.5:1
+FLOORPLAN_CASE_LINE.settings_written_forms := FAIL settings/floorplan: CORE_UTILIZATION is '60'; \
+	pin_channel_width is '8.0'; MACRO_ROWS_HALO_X is '0.5'; MACRO_ROWS_HALO_Y is '0.5'
+FLOORPLAN_CASE_LINE.macro_backs_apart := FAIL macros/fakeram_256x128: u_ring.g_macro[1].u_ram.u_macro and \
+	u_ring.g_macro[2].u_ram.u_macro leave 0.540 um between their backs, which must abut
+FLOORPLAN_CASE_LINE.pins_removed := FAIL pins: no pins, the design has 513 ports
+
+# Argument: case
+define floorplan_case
+@FLOORPLAN_DEF=$(word 1,$(FLOORPLAN_CASE.$(1))) FLOORPLAN_TARGETS=$(word 2,$(FLOORPLAN_CASE.$(1))) \
+	FLOORPLAN_SETTINGS="$(wordlist 3,$(words $(FLOORPLAN_CASE.$(1))),$(FLOORPLAN_CASE.$(1)))" \
+	FLOORPLAN_PENDING=/dev/null PLATFORM_DIR=$(PLATFORM_DIR) \
+	laypnr -exit -no_splash scripts/check_floorplan.tcl > $(FLOORPLAN_CASE_DIR)/$(1).log 2>&1 \
+	&& { echo "FAIL check-floorplan-case: check_floorplan.tcl passed $(1)"; exit 1; }; \
+	grep -F -x "$(FLOORPLAN_CASE_LINE.$(1))" $(FLOORPLAN_CASE_DIR)/$(1).log \
+	|| { echo "FAIL check-floorplan-case: $(1) failed without its own line, see $(FLOORPLAN_CASE_DIR)/$(1).log"; exit 1; }
+@echo "check_floorplan.tcl fails on $(1), as it must"
+endef
+
 .PHONY: check-floorplan-case
 check-floorplan-case:
-	@mkdir -p $(CHECK_DIR)
-	@if FLOORPLAN_DEF=tests/cases/pin_on_wrong_edge.def FLOORPLAN_TARGETS=scripts/floorplan_targets/release-1.tcl \
-		FLOORPLAN_SETTINGS=flow/settings.tcl FLOORPLAN_PENDING=/dev/null PLATFORM_DIR=$(PLATFORM_DIR) \
-		laypnr -exit -no_splash scripts/check_floorplan.tcl > $(CHECK_DIR)/floorplan_case.log 2>&1; then \
-		echo "check_floorplan.tcl passed tests/cases/pin_on_wrong_edge.def"; \
-		exit 1; \
-	fi
-	@grep '^FAIL pins: s_iq_tvalid on south edge, wants west' $(CHECK_DIR)/floorplan_case.log
-	@echo "check_floorplan.tcl fails on tests/cases/pin_on_wrong_edge.def under release 1.x's targets, as it must"
-	@if FLOORPLAN_DEF=tests/cases/compact_wide_outline.def FLOORPLAN_TARGETS=scripts/floorplan_targets/compact.tcl \
-		FLOORPLAN_SETTINGS=flow/settings.tcl FLOORPLAN_PENDING=/dev/null PLATFORM_DIR=$(PLATFORM_DIR) \
-		laypnr -exit -no_splash scripts/check_floorplan.tcl > $(CHECK_DIR)/floorplan_case_compact.log 2>&1; then \
-		echo "check_floorplan.tcl passed tests/cases/compact_wide_outline.def"; \
-		exit 1; \
-	fi
-	@grep -F -x 'FAIL outline: core 183.38 by 114.75 um, 1.60:1 east-west, target 1.2:1 to 1.5:1' \
-		$(CHECK_DIR)/floorplan_case_compact.log
-	@echo "check_floorplan.tcl fails on tests/cases/compact_wide_outline.def under the compact targets, as it must"
+	@test -f $(FLOORPLAN_DEF) || { echo "$(FLOORPLAN_DEF) is missing: run the flow first"; exit 1; }
+	@rm -rf $(FLOORPLAN_CASE_DIR) && mkdir -p $(FLOORPLAN_CASE_DIR)
+	@python3 tests/cases/compact_outline_1503.py $(FLOORPLAN_CASE_DIR)/compact_outline_1503.def
+	@python3 tests/cases/macro_backs_apart.py $(FLOORPLAN_DEF) $(FLOORPLAN_CASE_DIR)/macro_backs_apart.def
+	@python3 tests/cases/pins_removed.py $(FLOORPLAN_DEF) $(FLOORPLAN_CASE_DIR)/pins_removed.def
+	$(call floorplan_case,pin_on_wrong_edge)
+	$(call floorplan_case,compact_wide_outline)
+	$(call floorplan_case,compact_outline_1503)
+	$(call floorplan_case,settings_written_forms)
+	$(call floorplan_case,macro_backs_apart)
+	$(call floorplan_case,pins_removed)
 
 # Equivalent mutants
 # The checker takes only a netlist as the candidate. Each unit is therefore synthesized from the
