@@ -24,9 +24,9 @@ first global placement (15 on clk of about 727 flops, one on pclk of 79).
    * - utilization after placement
      - 53.3%
 
-The placement meets the issue's bar of -47 ps with room to spare. The hold misses lie at the
-inputs of the ring macros (552), the accumulator banks (312) and the input ports (128). They are
-left to the clock tree stage, where hold repair runs with the real clock arrivals.
+The placement meets the target of -47 ps for a first placement with room to spare. The hold
+misses lie at the inputs of the ring macros (552), the accumulator banks (312) and the input ports
+(128). They are left to the clock tree stage, where hold repair runs with the real clock arrivals.
 
 The worst setup paths, with about 31 to 37 ps of slack, were:
 

@@ -58,6 +58,19 @@ proc stop {name text} {
 
 proc microns {dbu} { format %.3f [expr {double($dbu) / $::dbu_per_micron}] }
 
+# A plain decimal as an exact fraction, or nothing
+proc fraction {value} {
+    if {![regexp {^(\d+)(?:\.(\d+))?$} $value -> whole decimals]} { return {} }
+    return [list [scan $whole$decimals %d] [expr {10 ** [string length $decimals]}]]
+}
+
+# Aspect bounds compared in integers, so that no rounding lets a ratio past them
+proc aspect_within {width height} {
+    lassign [fraction $::aspect_minimum] low low_scale
+    lassign [fraction $::aspect_maximum] high high_scale
+    return [expr {$width * $low_scale >= $low * $height && $width * $high_scale <= $high * $height}]
+}
+
 proc read_text {path} {
     set channel [open $path]
     set text [read $channel]
@@ -98,6 +111,8 @@ foreach name [concat $numbers $optional_numbers [dict keys $choices]] {
         lappend misses "$name is '$value', neither a number nor empty"
     } elseif {[dict exists $choices $name] && $value ni [dict get $choices $name]} {
         lappend misses "$name is '$value', not one of [join [dict get $choices $name] {, }]"
+    } elseif {$name in {aspect_minimum aspect_maximum} && ![llength [fraction $value]]} {
+        lappend misses "$name is '$value', not a plain decimal"
     }
 }
 if {![llength $misses] && $ring_placement eq "west_edge" && $ring_edge_distance eq ""} {
@@ -108,12 +123,68 @@ if {[llength $misses]} {
     stop targets "$targets_file: [join $misses {; }]"
 }
 
-# Macros and RTL files of the design
+# Flow settings
+# The files are sourced in order in an interpreter of their own, as the
+# flow reads them, so that braces, quotes, commands and comments mean what
+# they mean there. FLOW_VARIANT is cleared first, because the shared file
+# would otherwise source the derivative's files by itself.
+set settings_interp [interp create]
+$settings_interp eval {unset -nocomplain ::env(FLOW_VARIANT)}
+foreach path $settings_files {
+    if {[catch {$settings_interp eval [list source $path]} message]} {
+        stop settings "$path can't be read: $message"
+    }
+}
+proc setting {name} {
+    if {[catch {$::settings_interp eval [list set ::$name]} value]} { return "" }
+    return $value
+}
+
+# Top module, macros and RTL files of the design
 set design [read_text $design_file]
+regexp {"top"\s*:\s*"([^"]*)"} $design -> top
 regexp {"macros"\s*:\s*\[([^\]]*)\]} $design -> macro_list
 set macro_masters [regexp -all -inline {[A-Za-z0-9_]+} $macro_list]
 regexp {"files"\s*:\s*\[([^\]]*)\]} $design -> file_list
 set rtl_files [regexp -all -inline {[^\s",]+} $file_list]
+
+# Ports of the top module, a name for each bit
+proc top_ports {top paths} {
+    set pattern [string map [list TOP $top] {\mmodule\s+TOP\s*(?:#\s*\((?:[^()]|\([^()]*\))*\))?\s*\(([^;]*)\)\s*;}]
+    foreach path $paths {
+        if {![file readable $path]} continue
+        set text [regsub -all {/\*.*?\*/} [read_text $path] " "]
+        set text [regsub -all {//[^\n]*} $text " "]
+        if {![regexp $pattern $text -> header]} continue
+        set ports {}
+        set range ""
+        foreach item [split $header ,] {
+            set item [string trim $item]
+            set declared [regexp {^(?:input|output|inout)\s+(?:(?:wire|reg|logic|signed)\s+)*(\[[\d\s:]+\])?\s*([A-Za-z_][A-Za-z0-9_$]*)$} \
+                $item -> range name]
+            if {!$declared && (![llength $ports] || ![regexp {^[A-Za-z_][A-Za-z0-9_$]*$} $item name])} {
+                error "can't read the port declaration '$item' of $top in $path"
+            }
+            if {$range eq ""} {
+                lappend ports $name
+            } elseif {![regexp {^\[\s*(\d+)\s*:\s*(\d+)\s*\]$} $range -> first last]} {
+                error "can't read the range of $name in $path"
+            } else {
+                scan "$first $last" "%d %d" first last
+                for {set bit [expr {min($first, $last)}]} {$bit <= max($first, $last)} {incr bit} {
+                    lappend ports "$name\[$bit\]"
+                }
+            }
+        }
+        return $ports
+    }
+    error "no module $top in [join $paths {, }]"
+}
+set ports_error ""
+if {![info exists top] || [catch {top_ports $top $rtl_files} ports]} {
+    set ports_error [expr {[info exists top] ? $ports : "no top module in $design_file"}]
+    set ports {}
+}
 
 # Layout
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -168,15 +239,20 @@ set die_height [expr {[$die dy] / double($dbu_per_micron)}]
 set measured [expr {$aspect_measure eq "die" ? $die : $core}]
 set measured_width [expr {[$measured dx] / double($dbu_per_micron)}]
 set measured_height [expr {[$measured dy] / double($dbu_per_micron)}]
-# The aspect is judged at the two decimals printed, so that a line does
-# not fail on a figure equal to its bound.
-set aspect [format %.2f [expr {$measured_width / $measured_height}]]
+set aspect_ok [aspect_within [$measured dx] [$measured dy]]
+# A miss is printed with as many decimals as it takes to fall outside the bounds.
+set ratio [expr {double([$measured dx]) / [$measured dy]}]
+set digits 2
+while {!$aspect_ok && $digits < 6 && [aspect_within {*}[fraction [format %.${digits}f $ratio]]]} {
+    incr digits
+}
+set aspect [format %.${digits}f $ratio]
 if {$target_aspect ne ""} {
     set aspect_text [format "target %g:1" $target_aspect]
 } else {
     set aspect_text [format "target %g:1 to %g:1" $aspect_minimum $aspect_maximum]
 }
-report outline [expr {$aspect >= $aspect_minimum && $aspect <= $aspect_maximum}] \
+report outline $aspect_ok \
     [format "%s %.2f by %.2f um, %s:1 east-west, %s" $aspect_measure $measured_width $measured_height $aspect $aspect_text]
 if {$max_die_area ne ""} {
     set die_area [expr {$die_width * $die_height}]
@@ -198,7 +274,7 @@ foreach inst $macros {
     if {$ring_east eq "" || [$box xMax] > $ring_east} { set ring_east [$box xMax] }
 }
 
-# Macros flush north, in mirrored pairs with their pins facing a shared channel
+# Macros flush north, in mirrored pairs with their pins facing a shared channel and backs abutting
 proc pin_side {inst} {
     set box [$inst getBBox]
     set middle [expr {([$box xMin] + [$box xMax]) / 2.0}]
@@ -267,6 +343,19 @@ foreach master $macro_masters {
         }
     }
 
+    # Backs of neighbouring pairs
+    set pairing "mirrored pairs"
+    for {set index 1} {$index + 1 < [llength $group]} {incr index 2} {
+        set left [lindex $group $index]
+        set right [lindex $group [expr {$index + 1}]]
+        set names [string map {\\ ""} "[$left getName] and [$right getName]"]
+        set gap [expr {[[$right getBBox] xMin] - [[$left getBBox] xMax]}]
+        if {$gap != 0} {
+            lappend misses "$names leave [microns $gap] um between their backs, which must abut"
+        }
+        set pairing "mirrored pairs with abutting backs"
+    }
+
     # Row ends
     set where ""
     if {$placement eq "west_edge"} {
@@ -285,7 +374,7 @@ foreach master $macro_masters {
         }
     }
     report macros/$master [expr {![llength $misses]}] [expr {[llength $misses] ? [join $misses "; "] :
-        "[llength $group] flush north in mirrored pairs, pin channels [join $channels {, }] um$where"}]
+        "[llength $group] flush north in $pairing, pin channels [join $channels {, }] um$where"}]
 }
 
 # Strip below the ring row, for the IQ pins and the input logic
@@ -327,7 +416,7 @@ report keepouts [expr {![llength $misses]}] [expr {[llength $misses] ? [join $mi
 
 # Pin edges, with the IQ input west, beam and index outputs east and the rest south
 set misses {}
-set pin_count 0
+set pins {}
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue
     set name [$bterm getName]
@@ -353,10 +442,34 @@ foreach bterm [$block getBTerms] {
     if {$edges ne $wanted} {
         lappend misses "$name on [expr {[llength $edges] ? [join $edges /] : {no}}] edge, wants $wanted"
     }
-    incr pin_count
+    dict set pins [string map {\\ ""} $name] 1
 }
-report pins [expr {![llength $misses]}] [expr {[llength $misses] ? [join [lrange $misses 0 9] "; "] :
-    "$pin_count pins on their edges, none above M$top_signal_layer"}]
+
+# A pin for every port of the top module
+set port_misses {}
+if {$ports_error ne ""} {
+    lappend port_misses $ports_error
+} elseif {![dict size $pins]} {
+    lappend port_misses "no pins, the design has [llength $ports] ports"
+} else {
+    set missing {}
+    foreach port $ports {
+        if {![dict exists $pins $port]} { lappend missing $port }
+    }
+    set extra {}
+    foreach pin [dict keys $pins] {
+        if {$pin ni $ports} { lappend extra $pin }
+    }
+    if {[llength $missing]} {
+        lappend port_misses "[llength $missing] of the design's [llength $ports] ports have no pin: [join [lrange $missing 0 4] {, }]"
+    }
+    if {[llength $extra]} {
+        lappend port_misses "[llength $extra] pins are no port of $top: [join [lrange $extra 0 4] {, }]"
+    }
+}
+set misses [concat [lrange $misses 0 9] $port_misses]
+report pins [expr {![llength $misses]}] [expr {[llength $misses] ? [join $misses "; "] :
+    "[dict size $pins] pins for the [llength $ports] ports of $top, on their edges, none above M$top_signal_layer"}]
 
 # IQ pins in the strip below the ring macros
 set misses {}
@@ -392,19 +505,7 @@ if {!$iq_count} {
         "$iq_count pins at y [microns $iq_low] to [microns $iq_high] um, below $ring_text"}]
 }
 
-# Flow settings against the same targets, later files overriding earlier ones
-array set settings {}
-foreach path $settings_files {
-    foreach line [split [read_text $path] "\n"] {
-        if {[regexp {^\s*set\s+([A-Za-z_0-9]+)\s+(\S+)\s*$} $line -> key value]} {
-            set settings($key) $value
-        }
-    }
-}
-proc setting {name} {
-    if {[info exists ::settings($name)]} { return $::settings($name) }
-    return ""
-}
+# Flow settings against the same targets
 proc layer_level {name} {
     set layer [$::tech findLayer $name]
     if {$layer eq "NULL"} { return -1 }
@@ -419,8 +520,8 @@ set misses {}
 if {!(abs([number_setting CORE_UTILIZATION] - $target_utilization) < 0.01)} {
     lappend misses "CORE_UTILIZATION is '[setting CORE_UTILIZATION]'"
 }
-set setting_aspect [number_setting core_width_over_height]
-if {!($setting_aspect >= $aspect_minimum && $setting_aspect <= $aspect_maximum)} {
+set setting_aspect [fraction [setting core_width_over_height]]
+if {![llength $setting_aspect] || ![aspect_within {*}$setting_aspect]} {
     lappend misses "core_width_over_height is '[setting core_width_over_height]'"
 }
 set setting_items "utilization, aspect, core width, pin channels and halo"
