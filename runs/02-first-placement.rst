@@ -24,8 +24,8 @@ first global placement (15 on clk of about 727 flops, one on pclk of 79).
    * - utilization after placement
      - 53.3%
 
-The placement meets the target of -47 ps for a first placement with room to spare. The hold
-misses lie at the inputs of the ring macros (552), the accumulator banks (312) and the input ports
+The placement meets the first placement's target, setup no worse than -47 ps (5% of the period),
+with room to spare. The hold misses lie at the inputs of the ring macros (552), the accumulator banks (312) and the input ports
 (128). They are left to the clock tree stage, where hold repair runs with the real clock arrivals.
 
 The worst setup paths, with about 31 to 37 ps of slack, were:
