@@ -458,6 +458,80 @@ spares-own-checks: spares-tree
 	$(SPARES_MAKE) check-power check-gating check-vt
 	$(SPARES_MAKE) check-view-timing check-view-lef
 	$(SPARES_MAKE) check-floorplan
+	$(SPARES_MAKE) check-spares
+
+# Spare cells against their plan. The default DEF is the tree's own
+# layout, so the check belongs in release 2.1's tree, where build/flow is
+# the release's flow folder.
+SPARE_CHECK_DIR := build/spares_check
+SPARE_DEF ?= $(FLOW_DIR)/final.def
+SPARE_CHECK = python3 scripts/check_spares.py --lef $(CELL_LEF) --targets scripts/spare_targets.toml
+
+.PHONY: check-spares check-spares-case
+check-spares:
+	@mkdir -p $(SPARE_CHECK_DIR)
+	$(SPARE_CHECK) --def $(SPARE_DEF) --listing $(SPARE_CHECK_DIR)/cells.txt
+
+# The same check must fail on a spare input moved onto a functional net,
+# on a spare flop whose QN drives another flop's D and on a lost cluster.
+SPARE_CASE_DIR := $(SPARE_CHECK_DIR)/case
+
+check-spares-case:
+	@mkdir -p $(SPARE_CASE_DIR)
+	python3 tests/cases/spare_faults.py $(SPARE_DEF) $(SPARE_CASE_DIR)
+	@for fault in tie_moved qn_to_d missing_cluster; do \
+		if $(SPARE_CHECK) --def $(SPARE_CASE_DIR)/$$fault.def > $(SPARE_CASE_DIR)/$$fault.log 2>&1; then \
+			echo "FAIL check-spares-case: the check passed $$fault.def"; exit 1; \
+		fi; \
+		grep -A1 '^FAIL' $(SPARE_CASE_DIR)/$$fault.log; \
+	done
+	@grep -q '^  spare_c20_nand2xp5_4 A is on .*, not a tie net$$' $(SPARE_CASE_DIR)/tie_moved.log \
+		|| { echo "FAIL check-spares-case: the moved tie input was not named"; exit 1; }
+	@grep -q '^  spare_c10_sdfhx1_12 QN loads .* D (.*), which is no scan input$$' $(SPARE_CASE_DIR)/qn_to_d.log \
+		|| { echo "FAIL check-spares-case: the D pin on a spare QN was not named"; exit 1; }
+	@grep -q '^  cluster c17 is missing$$' $(SPARE_CASE_DIR)/missing_cluster.log \
+		|| { echo "FAIL check-spares-case: the lost cluster was not named"; exit 1; }
+	@echo "PASS check-spares-case: the check fails on the moved tie input, the spare QN on a D pin and the lost cluster, as it must"
+
+# The README's picture of the spare cells, drawn from release 2.1's final
+# DEF as it stands. The DEF is never rebuilt for the picture.
+SPARES_PICTURE_DIR := build/picture_spares
+
+.PHONY: doc-spares-picture
+doc-spares-picture:
+	@test -s $(SPARES_FLOW)/final.def || { echo "doc-spares-picture: no $(SPARES_FLOW)/final.def, run make spares-gds first"; exit 1; }
+	@mkdir -p $(SPARES_PICTURE_DIR)
+	set -o pipefail; $(PICTURE_PYTHON) flow/spares_picture.py $(SPARES_FLOW)/final.def $(SPARES_FLOW)/reports/spares.txt doc/spares.png \
+		| tee $(SPARES_PICTURE_DIR)/spares_picture.log
+
+# Release checksums
+# The sums of every release's files are committed in the release notes.
+# make signoff compares the rebuilt releases with them.
+RELEASE_NOTES := doc/release_checksums.rst
+RELEASE_FOLDERS := 1.0=$(FLOW_DIR) 1.1=$(ECO_FLOW) 2.0=$(COMPACT_FLOW) 2.1=$(SPARES_FLOW)
+CHECKSUM_RELEASES ?= 1.0 1.1 2.0 2.1
+checksum_folders = $(filter $(addsuffix =%,$(CHECKSUM_RELEASES)),$(RELEASE_FOLDERS))
+
+.PHONY: release-checksums check-release-checksums check-release-checksums-case
+release-checksums:
+	python3 scripts/release_checksums.py --notes $(RELEASE_NOTES) --write $(RELEASE_FOLDERS)
+
+check-release-checksums:
+	python3 scripts/release_checksums.py --notes $(RELEASE_NOTES) $(checksum_folders)
+
+# The comparison must fail on notes whose first sum was changed.
+CHECKSUM_CASE_DIR := build/checksum_case
+
+check-release-checksums-case:
+	@mkdir -p $(CHECKSUM_CASE_DIR)
+	sed '0,/``[0-9a-f]/s/``[0-9a-f]/``x/' $(RELEASE_NOTES) > $(CHECKSUM_CASE_DIR)/changed.rst
+	@if python3 scripts/release_checksums.py --notes $(CHECKSUM_CASE_DIR)/changed.rst $(firstword $(RELEASE_FOLDERS)) \
+			> $(CHECKSUM_CASE_DIR)/check.log 2>&1; then \
+		echo "FAIL check-release-checksums-case: the changed notes passed"; exit 1; \
+	fi
+	@grep '^FAIL 1.0 synth.v' $(CHECKSUM_CASE_DIR)/check.log \
+		|| { echo "FAIL check-release-checksums-case: the changed sum was not named"; exit 1; }
+	@echo "PASS check-release-checksums-case: the comparison fails on a changed sum, as it must"
 
 # Worst paths by group of a stage's database, as the run records give them
 # (PATH_STAGE: placed, cts or global_route)

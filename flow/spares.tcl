@@ -22,17 +22,19 @@ set spare_cluster {
 # Register groups
 # A bit added to a register takes a flop, an inverter (the scan flop has
 # only QN) and half a NOR2, as in release 1.1's change. Each group sits at
-# the middle of its unit's flops, on its domain's clock.
+# the middle of the registers that a width change would extend: the
+# sorter's result and the gather's index registers, which release 1.1
+# widened, the scheduler, and the APB registers on pclk.
 set spare_group_kinds {
     SDFHx1_ASAP7_75t_L 1.0
     INVx1_ASAP7_75t_L 1.0
     NOR2xp33_ASAP7_75t_L 0.5
 }
 set spare_groups {
-    sorter    {unit u_sorter    clock clk  bits 24}
-    gather    {unit u_gather    clock clk  bits 24}
-    scheduler {unit u_scheduler clock clk  bits 24}
-    apb       {unit u_apb_regs  clock pclk bits 8}
+    sorter    {registers u_sorter.sort_*     clock clk  bits 24}
+    gather    {registers u_gather.*index*    clock clk  bits 24}
+    scheduler {registers u_scheduler.*       clock clk  bits 24}
+    apb       {registers u_apb_regs.*        clock pclk bits 8}
 }
 
 # Inputs held high; every other input is held low.

@@ -173,14 +173,14 @@ foreach place $places {
 }
 set cluster_count $index
 
-# Register groups beside their units' flops
+# Register groups beside their registers
 set group_report {}
 dict for {group setting} $spare_groups {
     set x 0
     set y 0
     set flops 0
     foreach inst [$block getInsts] {
-        if {![string match "[dict get $setting unit].*" [$inst getName]]} continue
+        if {![string match [dict get $setting registers] [$inst getName]]} continue
         if {![string match SDFH* [[$inst getMaster] getName]]} continue
         lassign [$inst getLocation] fx fy
         incr x $fx
@@ -188,7 +188,7 @@ dict for {group setting} $spare_groups {
         incr flops
     }
     if {!$flops} {
-        fail "no scan flops found in [dict get $setting unit]"
+        fail "no scan flops match [dict get $setting registers]"
     }
     set place [list [expr {$x / $flops}] [expr {$y / $flops}]]
     # Bit by bit, so that each tie net serves a few whole bits
@@ -215,7 +215,7 @@ dict for {group setting} $spare_groups {
     }
     lappend group_report [format "group %-10s %-5s %3d cells at (%.1f, %.1f), beside %d flops of %s" $group \
         [dict get $setting clock] [llength $cells] [expr {[lindex $place 0] / double($dbu)}] \
-        [expr {[lindex $place 1] / double($dbu)}] $flops [dict get $setting unit]]
+        [expr {[lindex $place 1] / double($dbu)}] $flops [dict get $setting registers]]
 }
 
 # Report
