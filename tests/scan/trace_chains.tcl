@@ -52,6 +52,8 @@ foreach statement [split $text ";"] {
     foreach {match pin net} [regexp -all -inline {\.(\w+)\s*\(([^()]*)\)} $connections] {
         dict set pins $pin [net_name $net]
     }
+    # A spare gate's output is open, so it drives nothing on a chain.
+    if {![string match SDFH* $cell] && ![dict exists $pins Y] && ![dict exists $pins GCLK]} continue
     switch -glob $cell {
         SDFH* {
             incr flop_count
