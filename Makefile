@@ -156,17 +156,22 @@ doc-units-picture: $(FLOW_DIR)/placed.def
 
 # Sign-off reads the synthesized netlist, the final DEF and the GDS, holds
 # the committed views to those that make views builds, and runs for about
-# 30 minutes for each release. Its reports are in build/signoff.
-# RECORD=1 renews the three releases' rows of runs/signoff.csv.
+# 30 minutes for each release. Its reports are in build/signoff. The
+# released layouts must also equal the release notes' checksums.
+# RECORD=1 renews the four releases' rows of runs/signoff.csv.
 signoff: $(FLOW_DIR)/final.gds $(ECO_FLOW)/final.gds
 	$(MAKE) compact-gds
-	$(MAKE) views compact-views
+	$(MAKE) spares-gds
+	$(MAKE) views compact-views spares-views
+	$(MAKE) check-release-checksums
 	signoff run signoff/orpiment_gob.toml $(if $(RECORD),--record)
 	$(MAKE) own-checks
 	signoff run signoff/orpiment_gob_eco.toml $(if $(RECORD),--record)
 	$(MAKE) eco-own-checks
 	signoff run signoff/orpiment_gob_compact.toml $(if $(RECORD),--record)
 	$(MAKE) compact-own-checks
+	signoff run signoff/orpiment_gob_spares.toml $(if $(RECORD),--record)
+	$(MAKE) spares-own-checks
 
 # The project's own checks of the targets that sign-off does not measure,
 # on the final netlist
@@ -428,7 +433,7 @@ SPARES_FLOW := $(SPARES_DIR)/flow
 SPARES_MAKE = $(MAKE) -C $(SPARES_TREE) VARIANT="compact spares"
 SPARES_VIEWS := views/release-2.1
 
-.PHONY: spares-tree spares-place spares-cts spares-gds spares-views spares-copy-views spares-own-checks spares-floorplan-check
+.PHONY: spares-tree spares-place spares-cts spares-gds spares-views spares-copy-views spares-own-checks spares-floorplan-check spares-check-ci
 spares-tree:
 	@$(MAKE) --no-print-directory eco-tree ECO_DIR=$(SPARES_DIR)
 
@@ -449,7 +454,11 @@ spares-copy-views: spares-views
 	cp $(SPARES_FLOW)/views/$(VIEW_TOP).lef $(foreach corner,$(VIEW_CORNERS),$(SPARES_FLOW)/views/$(VIEW_TOP)_$(corner).lib) $(SPARES_VIEWS)/
 
 spares-floorplan-check: spares-tree
-	$(SPARES_MAKE) check-floorplan
+	$(SPARES_MAKE) check-floorplan check-floorplan-case
+
+# CI has the clock tree stage's DEF, where the chains are stitched.
+spares-check-ci: spares-tree
+	$(SPARES_MAKE) check-spares check-spares-case SPARE_DEF=build/flow/cts.def
 
 spares-own-checks: spares-tree
 	$(SPARES_MAKE) check-scan-shift SCAN_NETLIST=build/flow/final.v
@@ -509,7 +518,8 @@ doc-spares-picture:
 # make signoff compares the rebuilt releases with them.
 RELEASE_NOTES := doc/release_checksums.rst
 RELEASE_FOLDERS := 1.0=$(FLOW_DIR) 1.1=$(ECO_FLOW) 2.0=$(COMPACT_FLOW) 2.1=$(SPARES_FLOW)
-CHECKSUM_RELEASES ?= 1.0 1.1 2.0 2.1
+# Releases whose sums are committed
+CHECKSUM_RELEASES ?= 1.0 1.1 2.0
 checksum_folders = $(filter $(addsuffix =%,$(CHECKSUM_RELEASES)),$(RELEASE_FOLDERS))
 
 .PHONY: release-checksums check-release-checksums check-release-checksums-case

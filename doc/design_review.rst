@@ -11,7 +11,8 @@ run as a directed test on the design as it stood. Four of them the design alread
 one (S2) needed a change. Rows E1 to E3 are the review findings of release 1.1, whose one change
 puts the rank-0 power into bits [123:102] of the index beat, and rows E4 to E7 are the cases of
 that field which release 1.1's testbench must see. Rows C1 to C5 are the review findings of
-release 2.0, the compact derivative of release 1.1. Testbench runs are given by their names as
+release 2.0, the compact derivative of release 1.1, and rows P1 to P4 those of release 2.1, which
+adds spare cells for metal-only changes. Testbench runs are given by their names as
 ``+test=NAME`` runs of the top-level testbench, and flow runs by the titles of their run records.
 
 .. list-table::
@@ -352,6 +353,45 @@ release 2.0, the compact derivative of release 1.1. Testbench runs are given by 
        give the new span.
      - The floorplan check's iq_pins item on both layouts, and the abstract check (``make
        check-view-lef``) on the derivative
+   * - P1
+     - The spare flops sit on the clock tree and in the scan chains, so after stitching each has
+       CLK on a clock leaf, SE on ``scan_en``, SI on the previous flop and QN on the next SI. A
+       spare check that held every spare input on a tie net would fail all 146 flops of a correct
+       layout, four pins each.
+     - serious
+     - Spare flops have a rule of their own in the spare check: D on a tie net, CLK on the
+       ungated tree of their domain, QN only to the next scan input (through buffers) or to a
+       chain's scan-out gate.
+     - ``make check-spares`` on release 2.1's final DEF, and ``make check-spares-case``, whose
+       spare input moved onto a functional net and spare QN on a D pin must fail
+   * - P2
+     - The library has no multiplexer, so a cluster count of multiplexers could never be met. A
+       spare flop on the ungated clock would also need one to hold its value in an enabled
+       register.
+     - serious
+     - An AO22x1 stands in for the multiplexer. A used spare flop's clock pin is moved in metal
+       onto the gated leaf of the register that it extends, as release 1.1's new flops were
+       hung.
+     - The spare step's report of each kind, and the rehearsal's sign-off run (run record Spare
+       ECO rehearsal)
+   * - P3
+     - Release 1.1's change added 44 flops, 44 inverters and 22 NOR2 gates. On a 15 um grid only
+       9 to 12 clusters lie within 25 um of a point, fewer near the east edge, so the index
+       register would find about 6 of its 22 flops in reach.
+     - serious
+     - Register groups of 24 flops, 24 inverters and 12 NOR2 gates sit beside the sorter's
+       result and the gather's index registers, and beside the scheduler.
+     - The mapping step on release 1.1's patch, its 134 cells taken as new (run record Spare
+       capacity probe)
+   * - P4
+     - Every spare flop was on ``clk`` and in a ``clk`` chain. A new configuration bit needs a
+       ``pclk`` flop, and a ``clk`` spare moved to ``pclk`` would leave a chain that mixes clocks,
+       whose shift hop crosses two asynchronous clocks.
+     - serious
+     - Eight spare flops on ``pclk`` beside the APB registers, with eight inverters and four NOR2
+       gates, in the ``pclk`` chain.
+     - The spare check's chain item on release 2.1 (every chain on one clock) and its count of
+       ``pclk`` spare flops within 25 um of the APB registers
 
 The plan's review found nothing against the pin counts, the macro data, the accumulator's six-cycle
 limit, the room for hold buffers in the pin channels, or the power-ratio and gating targets. It

@@ -674,3 +674,104 @@ whose derivative layout equals that of commit 2e26284 (run record Compact closur
 insertion delays from the models that ``make compact-views`` wrote there. That target builds the GDS,
 netlists, SPEF and integration constraints into ``build/compact/flow/views``. Its sign-off
 configuration is ``signoff/orpiment_gob_compact.toml``.
+
+
+Release 2.1
+===========
+
+Release 2.1 is release 2.0 with spare cells built in, as the base for changes made in metal alone
+after the masks (the document Orpiment-GOB specification, section Spare cells). The function,
+ports, outline, pins and pin order are release 2.0's, and its LEF abstract is byte for byte release
+2.0's, so nothing changes at the chip top's pins, floorplan or routes. Its Liberty models and
+integration constraints replace release 2.0's, because the layout was built again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.0
+     - Release 2.1
+   * - Outline, pins, supply pins, reserved M7 tracks
+     - as in the section Release 2.0
+     - the same
+   * - LEF abstract
+     - ``views/release-2.0/orpiment_gob.lef``
+     - ``views/release-2.1/orpiment_gob.lef``, the same bytes
+   * - Liberty models
+     - ``views/release-2.0/``
+     - ``views/release-2.1/orpiment_gob_ss.lib`` and ``orpiment_gob_ff.lib``
+   * - ``clk`` insertion at SS, least and most, and mean arrival
+     - 163.0, 211.8 ps, 186.5 ps
+     - 157.4, 208.7 ps, 182.7 ps
+   * - ``clk`` insertion at FF, least and most, and mean arrival
+     - 103.0, 133.8 ps, 115.7 ps
+     - 102.9, 133.0 ps, 114.1 ps
+   * - ``pclk`` insertion at SS, least and most, and mean arrival
+     - 41.0, 55.2 ps, 49.7 ps
+     - 42.1, 55.3 ps, 49.9 ps
+   * - ``pclk`` insertion at FF, least and most, and mean arrival
+     - 25.3, 33.0 ps, 29.8 ps
+     - 26.3, 33.2 ps, 30.2 ps
+   * - Drop inside the block, worst rail
+     - 1.81% on VSS
+     - 1.78% (12.4 mV) on VSS, at a bank's clock buffer; 1.43% on VDD
+   * - Hold at FF left to the top level
+     - +10.7 ps
+     - +11.5 ps
+
+The registers of the FFT and the packer that talk to the block should be clocked about 183 ps (SS)
+after the edge reaches ``clk``, 4 ps earlier than for release 2.0.
+
+Spare cells
+-----------
+
+The block holds 1,207 spare cells, all LVT, in 66 clusters spread over the standard-cell rows and
+four register groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where
+     - Cells in each
+     - Clock of the flops
+   * - 66 clusters, one every 15 um, no standard cell more than 13 um from one
+     - 2 INVx1, 2 BUFx2, 2 NAND2xp5, 2 NOR2xp33, AOI22xp5, OAI22xp5, XOR2xp5, AO22x1, SDFHx1,
+       TIELOx1, TIEHIx1
+     - ``clk``
+   * - group ``sorter``, beside the sorter's result registers, about (158, 71) um
+     - 24 SDFHx1, 24 INVx1, 12 NOR2xp33, tie-low cells
+     - ``clk``
+   * - group ``gather``, beside the gather's index registers, about (156, 68) um
+     - 24 SDFHx1, 24 INVx1, 12 NOR2xp33, tie-low cells
+     - ``clk``
+   * - group ``scheduler``, about (62, 6) um
+     - 24 SDFHx1, 24 INVx1, 12 NOR2xp33, tie-low cells
+     - ``clk``
+   * - group ``apb``, beside the APB registers, about (86, 4) um
+     - 8 SDFHx1, 8 INVx1, 4 NOR2xp33, tie-low cells
+     - ``pclk``
+
+A spare is named ``spare_GROUP_KIND_N``, where GROUP is ``cNN`` for a cluster. Its inputs are held
+by the tie cells of its cluster or group, its output is open, and the spare flops are clocked by
+the ungated tree of their clock and sit in the scan chains. ``make check-spares`` in release 2.1's
+tree lists every spare with its place (``build/spares_check/cells.txt``). doc/spares.png shows
+where they are.
+
+Metal-only changes
+------------------
+
+A change to release 2.1 after its masks is asked for as a change to the RTL (a patch, as
+release 1.1's in ``eco/``) or as a netlist patch. The block's team synthesizes the patched RTL,
+takes the new cells as a patch against release 2.1's netlist, and maps each onto the nearest free
+spare of its function within 25 um. A change that needs a function that no spare has, or more
+spares of a kind than lie within reach, cannot be made in metal and is reported as such before any
+layout work. Otherwise the mapped spares' inputs are cut from their tie nets and wired to the new
+nets, a used spare flop's clock pin is moved onto the gated clock leaf of the register that it
+extends, and only the changed nets are routed again, with every other wire held. The base layers
+and M1 stay as they are, and so do the cell places and the fill.
+
+The change is delivered as a new GDS, whose layers below V1 equal release 2.1's, with its netlist,
+SPEF, Liberty models and integration constraints. The LEF abstract does not change, since no pin
+moves. Its sign-off holds it to release 2.1's final layout with ``[frozen]`` keeping the base
+layers, ports, pins, pin order, outline and M1, and with no cell added or moved. The run record
+Spare ECO rehearsal describes a rehearsal of this flow on release 2.1.

@@ -1281,6 +1281,177 @@ Sign-off read 1.81% on VSS and 1.43% on VDD, both at the banks (a bank's clock b
 of a bank channel, and bank 1 itself), whose current did not change, so the drop rose by only 0.09
 points (run record Compact closure).
 
+
+Spare cells
+===========
+
+Release 2.0 is the layout that a production run takes, and without spare cells any change after
+its masks are made would need new base layers. Release 2.1 is release 2.0 with spare cells built
+in: the same function, netlist, outline, pins, pin order and limits, laid out again with the
+spares in place. Its cells can then be rewired by a metal-only change. The flow runs with
+``VARIANT="compact spares"``, which reads the derivative's settings and then the spare settings,
+and the spare step runs inside placement right after global placement. Every other stage is
+shared, so release 2.0 still rebuilds unchanged.
+
+Clusters
+--------
+
+A change after release usually needs a few gates near the logic it mends, so the spares are
+spread evenly as small clusters. Release 2.0's standard cells fill about 14,500 um\ :sup:`2`
+of rows, and a cluster every 15 um in both directions gives 64 clusters there. A grid point that
+falls outside the rows (in a macro or its 2 um halo) gets no cluster. The rows are then sampled
+every micron, and the point furthest from any cluster gets a cluster of its own until no row site
+is more than 15 um from one. That adds two clusters in the gaps left by the macros, so the first
+build has 66. Every standard cell then lies within about 20 um of a cluster, once the legalizer
+has moved the cluster's cells to free sites. The ring macros' 12 um pin channels hold the ring's
+registers, and two grid columns fall inside them, so those channels get clusters too.
+
+Each cluster holds the kinds that most small changes need:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - INVx1
+     - 2
+     - inverter, and the scan flop's missing Q
+   * - BUFx2
+     - 2
+     - buffer, or a delay on a hold path
+   * - NAND2xp5, NOR2xp33
+     - 2 each
+     - any two-input function with the inverters
+   * - AOI22xp5, OAI22xp5
+     - 1 each
+     - and-or and or-and terms
+   * - XOR2xp5
+     - 1
+     - parity, compare and count terms
+   * - AO22x1
+     - 1
+     - two-way multiplexer, since the library has none
+   * - SDFHx1
+     - 1
+     - scan flop, as every register uses
+   * - TIELOx1, TIEHIx1
+     - 1 each
+     - hold every spare input
+
+A cluster is 15 cells and 1.36 um\ :sup:`2`. The inputs of NAND2, AOI22 and OAI22 are held
+high and all other inputs low, so each tie cell drives 12 to 15 inputs. Gate outputs are left
+open.
+
+Register groups
+---------------
+
+A change after release most often widens a register. Release 1.1's change added 44 flops (22 to
+the sorter's result register, 22 to the gather's index register), 44 inverters and 22 NOR2 gates,
+so one added bit took a flop, an inverter and half a NOR2. Near a point, only 9 to 12 clusters
+lie within 25 um, so the clusters alone could not take such a change. Four groups are therefore
+sized by register width and set beside the registers that a width change would extend:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Beside
+     - Clock
+     - Flops, inverters, NOR2
+   * - sorter
+     - the sorter's result registers (``u_sorter.sort_*``)
+     - ``clk``
+     - 24, 24, 12
+   * - gather
+     - the gather's index registers (``u_gather.*index*``)
+     - ``clk``
+     - 24, 24, 12
+   * - scheduler
+     - the scheduler (``u_scheduler``)
+     - ``clk``
+     - 24, 24, 12
+   * - apb
+     - the APB registers (``u_apb_regs``)
+     - ``pclk``
+     - 8, 8, 4
+
+Each group is placed at the mean place of those registers' flops after global placement. The
+first two lie about 4 um apart, at x = 156 to 158 um and y = 68 to 71 um, among the sorter's
+result and the gather's index registers, so a change the size of release 1.1's has 48 spare flops
+close by (run record Spare capacity probe). A new configuration bit needs a ``pclk`` flop, and a ``clk`` spare moved to
+``pclk`` would mix the clocks of its scan chain, so the APB registers get spares of their own
+clock. A group's cells share a tie-low cell in sets of 12.
+
+Flops, clocks and scan
+----------------------
+
+Spare flops take their clock from the ungated tree of their domain (``clk`` or ``pclk``), with D
+held low and SE on ``scan_en``, and they are stitched into the scan chains with every other flop
+once the clock tree is built. The ``pclk`` spares join the ``pclk`` chain. A flop used by a later
+change is therefore already scannable. Its clock pin is then moved in metal onto the gated leaf
+net of the register that it extends, as release 1.1's new flops were hung, so it needs no clock
+gate of its own and its hold matches the register's other bits.
+
+Vt, repair and the flow
+-----------------------
+
+All spares are LVT. Vt is set by a base layer, so a metal-only change cannot alter it, and LVT
+spares do not count against the SLVT limit. Spare gates and tie cells, and the tie nets, are kept
+from every repair. Spare flops are left free, because the clock tree builder stops on a kept
+flop. The spares are legalized with every other cell and reach the clock tree and the scan chains
+through the ordinary stages. The spare check on the final DEF shows that every spare keeps its
+cell and its tie nets, so no repair resized, buffered or removed one.
+
+What a metal-only change may touch
+----------------------------------
+
+A metal-only change keeps every base layer (wells, implants and Vt, active, gate, the local
+interconnect and their contacts) and M1, so it adds, removes and moves no cell, and fill stays.
+It may change the vias from V1 up and the signal wires on M2 to M7, with every third M7 track
+still left to the chip top and the supply grid on M8 and M9 unchanged. Spare cells have their
+pins on M1, which is reached from M2 through V1, so a spare is taken into use by cutting its
+inputs' wires from the tie net and routing them to the new nets. A used spare flop's CLK wire
+is cut from the ungated leaf and routed to the nearest wire of the gated leaf net of its register.
+
+Costs
+-----
+
+The table compares release 2.1 with release 2.0, from the final stages of their flows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.0
+     - Release 2.1
+   * - Spare cells
+     - 0
+     - 1,207 (146 flops, 149 tie cells)
+   * - Spare area
+     - 0
+     - 125.2 um\ :sup:`2`
+   * - Placed cells, fill and taps aside
+     - 55,368
+     - 55,638
+   * - Utilization, routed
+     - 72.6%
+     - 72.7%
+   * - SLVT share
+     - 23.0%
+     - 17.6%
+   * - Clock sinks
+     - 11,165 flops
+     - 11,311 flops
+   * - Spare leakage at TT
+     - 0
+     - 0.52 uW
+
+The count of placed cells rose by only 270. In this build the placement stage ended at +30 ps of
+setup, against -16 ps in release 2.0, so repair swapped far fewer cells to SLVT, and the hold
+repair needed 200 fewer buffers. The 146 spare flops are clock sinks on the ungated trees, which lowers the share
+of gated flops (see the README for the measured share).
+
 Verification
 ============
 
