@@ -494,9 +494,9 @@ check-spares-case:
 		fi; \
 		grep -A1 '^FAIL' $(SPARE_CASE_DIR)/$$fault.log; \
 	done
-	@grep -q '^  spare_c20_nand2xp5_4 A is on .*, not a tie net$$' $(SPARE_CASE_DIR)/tie_moved.log \
+	@grep -q '^  spare_c20_nand2xp5_6 A is on .*, not a tie net$$' $(SPARE_CASE_DIR)/tie_moved.log \
 		|| { echo "FAIL check-spares-case: the moved tie input was not named"; exit 1; }
-	@grep -q '^  spare_c10_sdfhx1_12 QN loads .* D (.*), which is no scan input$$' $(SPARE_CASE_DIR)/qn_to_d.log \
+	@grep -q '^  spare_c10_sdfhx1_14 QN loads .* D (.*), which is no scan input$$' $(SPARE_CASE_DIR)/qn_to_d.log \
 		|| { echo "FAIL check-spares-case: the D pin on a spare QN was not named"; exit 1; }
 	@grep -q '^  cluster c17 is missing$$' $(SPARE_CASE_DIR)/missing_cluster.log \
 		|| { echo "FAIL check-spares-case: the lost cluster was not named"; exit 1; }

@@ -1298,13 +1298,15 @@ Clusters
 
 A change after release usually needs a few gates near the logic it mends, so the spares are
 spread evenly as small clusters. Release 2.0's standard cells fill about 14,500 um\ :sup:`2`
-of rows, and a cluster every 15 um in both directions gives 64 clusters there. A grid point that
-falls outside the rows (in a macro or its 2 um halo) gets no cluster. The rows are then sampled
-every micron, and the point furthest from any cluster gets a cluster of its own until no row site
-is more than 15 um from one. That adds two clusters in the gaps left by the macros, so the first
-build has 66. Every standard cell then lies within about 20 um of a cluster, once the legalizer
-has moved the cluster's cells to free sites. The ring macros' 12 um pin channels hold the ring's
-registers, and two grid columns fall inside them, so those channels get clusters too.
+of rows, so a cluster every 15 um in both directions gives about 64. The grid is centred in the
+core, 12 columns by 9 rows, so that the cells along opposite edges are equally far from a
+cluster, and a grid point that falls outside the rows (in a macro or its 2 um halo) gets no
+cluster. That leaves 58. The rows are then sampled every micron, and the point furthest from any
+cluster gets a cluster of its own until no row site is more than 15 um from one. That adds 15
+clusters in the gaps that the macros leave, most of them in the pin channels, which hold the
+ring's registers and the banks' hold buffers, so release 2.1 has 73. Once the legalizer has moved
+the clusters' cells to free sites, no standard cell lies more than 14.4 um from a cluster's
+centre.
 
 Each cluster holds the kinds that most small changes need:
 
@@ -1315,7 +1317,7 @@ Each cluster holds the kinds that most small changes need:
      - Count
      - Use
    * - INVx1
-     - 2
+     - 4
      - inverter, and the scan flop's missing Q
    * - BUFx2
      - 2
@@ -1339,18 +1341,22 @@ Each cluster holds the kinds that most small changes need:
      - 1 each
      - hold every spare input
 
-A cluster is 15 cells and 1.36 um\ :sup:`2`. The inputs of NAND2, AOI22 and OAI22 are held
-high and all other inputs low, so each tie cell drives 12 to 15 inputs. Gate outputs are left
-open.
+A cluster is 17 cells and 1.44 um\ :sup:`2`. It holds four inverters where the first plan had
+two, because the scan flops have only QN, so nearly every added register bit also needs an
+inverter, and inverters were 54 of the 90 gates of release 1.1's change. The inputs of NAND2,
+AOI22 and OAI22 are held high and all other inputs low, so each tie cell drives 12 to 19 inputs.
+Gate outputs are left open.
 
 Register groups
 ---------------
 
 A change after release most often widens a register. Release 1.1's change added 44 flops (22 to
 the sorter's result register, 22 to the gather's index register), 44 inverters and 22 NOR2 gates,
-so one added bit took a flop, an inverter and half a NOR2. Near a point, only 9 to 12 clusters
-lie within 25 um, so the clusters alone could not take such a change. Four groups are therefore
-sized by register width and set beside the registers that a width change would extend:
+so one added bit took a flop, an inverter and half a NOR2. A used spare flop also needs a buffer
+ahead of its scan input, because it moves from the ungated tree onto its register's gated leaf
+and is then clocked later than the flop before it in the chain. Near a point, only 9 to 12
+clusters lie within 25 um, so the clusters alone could not take such a change. Four groups are
+therefore sized by register width and set beside the registers that they would extend:
 
 .. list-table::
    :header-rows: 1
@@ -1358,28 +1364,29 @@ sized by register width and set beside the registers that a width change would e
    * - Group
      - Beside
      - Clock
-     - Flops, inverters, NOR2
+     - Flops, inverters, buffers, NOR2
    * - sorter
-     - the sorter's result registers (``u_sorter.sort_*``)
+     - the sorter's half of the index beat's power field (``u_sorter.sort_power``)
      - ``clk``
-     - 24, 24, 12
+     - 24, 24, 24, 12
    * - gather
-     - the gather's index registers (``u_gather.*index*``)
+     - the gather's half of that field (``u_gather.index_power``)
      - ``clk``
-     - 24, 24, 12
+     - 24, 24, 24, 12
    * - scheduler
      - the scheduler (``u_scheduler``)
      - ``clk``
-     - 24, 24, 12
+     - 24, 24, 24, 12
    * - apb
      - the APB registers (``u_apb_regs``)
      - ``pclk``
-     - 8, 8, 4
+     - 8, 8, 8, 4
 
-Each group is placed at the mean place of those registers' flops after global placement. The
-first two lie about 4 um apart, at x = 156 to 158 um and y = 68 to 71 um, among the sorter's
-result and the gather's index registers, so a change the size of release 1.1's has 48 spare flops
-close by (run record Spare capacity probe). A new configuration bit needs a ``pclk`` flop, and a ``clk`` spare moved to
+Each group is centred on the mean place of those registers' flops after global placement. The
+first two lie at the east edge, at (168, 56) and (169, 52) um, where the power field's registers
+sit beside the index stream's pins. A first build set them at the middle of the sorter's result
+and the gather's index registers, 15 to 20 um further north-west, and the mapping of release
+1.1's change then found 13 of its 44 flops out of reach (run record Spare capacity probe). A new configuration bit needs a ``pclk`` flop, and a ``clk`` spare moved to
 ``pclk`` would mix the clocks of its scan chain, so the APB registers get spares of their own
 clock. A group's cells share a tie-low cell in sets of 12.
 
@@ -1427,30 +1434,31 @@ The table compares release 2.1 with release 2.0, from the final stages of their 
      - Release 2.1
    * - Spare cells
      - 0
-     - 1,207 (146 flops, 149 tie cells)
+     - 1,545 (153 flops, 170 tie cells)
    * - Spare area
      - 0
-     - 125.2 um\ :sup:`2`
+     - 147.2 um\ :sup:`2`
    * - Placed cells, fill and taps aside
      - 55,368
-     - 55,638
+     - 56,424
    * - Utilization, routed
      - 72.6%
-     - 72.7%
+     - 73.1%
    * - SLVT share
      - 23.0%
-     - 17.6%
+     - 20.4%
    * - Clock sinks
      - 11,165 flops
-     - 11,311 flops
+     - 11,318 flops
    * - Spare leakage at TT
      - 0
-     - 0.52 uW
+     - 0.65 uW
 
-The count of placed cells rose by only 270. In this build the placement stage ended at +30 ps of
-setup, against -16 ps in release 2.0, so repair swapped far fewer cells to SLVT, and the hold
-repair needed 200 fewer buffers. The 146 spare flops are clock sinks on the ungated trees, which lowers the share
-of gated flops (see the README for the measured share).
+The count of placed cells rose by 1,056, less than the 1,545 spares, because the hold repair
+needed 1,015 fewer buffers (2,850) in this layout. The 153 spare flops are clock sinks on the
+ungated trees, which lowers the share of gated flops (see the README for the measured share).
+Their leakage is 0.65 uW at TT by the library's tables, against 1.15 mW of leakage for the whole
+block in release 2.1's sign-off power run.
 
 Verification
 ============

@@ -8,7 +8,7 @@ set spare_pitch 15.0
 set spare_gap_limit 15.0
 set spare_sample_step 1.0
 set spare_cluster {
-    INVx1_ASAP7_75t_L 2
+    INVx1_ASAP7_75t_L 4
     BUFx2_ASAP7_75t_L 2
     NAND2xp5_ASAP7_75t_L 2
     NOR2xp33_ASAP7_75t_L 2
@@ -21,20 +21,23 @@ set spare_cluster {
 
 # Register groups
 # A bit added to a register takes a flop, an inverter (the scan flop has
-# only QN) and half a NOR2, as in release 1.1's change. Each group sits at
-# the middle of the registers that a width change would extend: the
-# sorter's result and the gather's index registers, which release 1.1
-# widened, the scheduler, and the APB registers on pclk.
+# only QN) and half a NOR2, as in release 1.1's change, and a buffer for
+# the flop's scan input, which is clocked later once the flop moves onto
+# its register's gated leaf. Each group sits at the middle of the
+# registers that it would extend: the sorter's and the gather's halves of
+# the index stream's power field, which release 1.1 added, the scheduler,
+# and the APB registers on pclk.
 set spare_group_kinds {
     SDFHx1_ASAP7_75t_L 1.0
     INVx1_ASAP7_75t_L 1.0
+    BUFx2_ASAP7_75t_L 1.0
     NOR2xp33_ASAP7_75t_L 0.5
 }
 set spare_groups {
-    sorter    {registers u_sorter.sort_*     clock clk  bits 24}
-    gather    {registers u_gather.*index*    clock clk  bits 24}
-    scheduler {registers u_scheduler.*       clock clk  bits 24}
-    apb       {registers u_apb_regs.*        clock pclk bits 8}
+    sorter    {registers u_sorter.sort_power*   clock clk  bits 24}
+    gather    {registers u_gather.index_power*  clock clk  bits 24}
+    scheduler {registers u_scheduler.*          clock clk  bits 24}
+    apb       {registers u_apb_regs.*           clock pclk bits 8}
 }
 
 # Inputs held high; every other input is held low.

@@ -26,11 +26,17 @@ proc segment_at {x y} {
 }
 
 # Cluster places
+# The grid is centred in the core, so that the cells along opposite edges
+# are equally far from a cluster.
 set core [$block getCoreArea]
 set pitch [expr {round($spare_pitch * $dbu)}]
+proc grid_start {low high pitch} {
+    set count [expr {int(ceil(double($high - $low) / $pitch))}]
+    return [expr {$low + ($high - $low - ($count - 1) * $pitch) / 2}]
+}
 set places {}
-for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
-    for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitch} {
+for {set y [grid_start [$core yMin] [$core yMax] $pitch]} {$y < [$core yMax]} {incr y $pitch} {
+    for {set x [grid_start [$core xMin] [$core xMax] $pitch]} {$x < [$core xMax]} {incr x $pitch} {
         if {[segment_at $x $y] ne ""} {
             lappend places [list $x $y]
         }
@@ -76,22 +82,30 @@ while 1 {
 set gap_count [expr {[llength $places] - $grid_count}]
 
 # Cells
-# The cells of a cluster or group are set side by side from its place,
-# in rows of about the given width, and the legalizer then finds them
-# free sites close by.
+# The cells of a cluster or group are set side by side in rows of about
+# the given width, centred on its place and kept inside the core, and the
+# legalizer then finds them free sites close by.
 proc add_cells {name masters place row_width} {
-    global block db dbu row_height
-    lassign $place x0 y0
-    set x $x0
-    set y $y0
+    global block db dbu row_height core
     set width_limit [expr {round($row_width * $dbu)}]
-    set cells {}
-    set index 0
+    set total 0
     foreach master_name $masters {
         set master [$db findMaster $master_name]
         if {$master eq "NULL"} {
             fail "spare master $master_name not found"
         }
+        incr total [$master getWidth]
+    }
+    set rows [expr {($total + $width_limit - 1) / $width_limit}]
+    set block_width [expr {min($total, $width_limit)}]
+    lassign $place x_place y_place
+    set x0 [expr {max([$core xMin], min([$core xMax] - $block_width, $x_place - $block_width / 2))}]
+    set y [expr {max([$core yMin], min([$core yMax] - $rows * $row_height, $y_place - $rows * $row_height / 2))}]
+    set x $x0
+    set cells {}
+    set index 0
+    foreach master_name $masters {
+        set master [$db findMaster $master_name]
         set inst [odb::dbInst_create $block $master [format "%s_%s_%d" $name [string tolower [lindex [split $master_name _] 0]] $index]]
         $inst setLocation $x $y
         $inst setPlacementStatus PLACED

@@ -5,8 +5,8 @@ import os
 import re
 import sys
 
-MOVED_INPUT = ("spare_c20_nand2xp5_4", "A")
-LOOSE_FLOP = "spare_c10_sdfhx1_12"
+MOVED_INPUT = ("spare_c20_nand2xp5_6", "A")
+LOOSE_FLOP = "spare_c10_sdfhx1_14"
 MISSING_CLUSTER = "c17"
 
 
@@ -85,7 +85,7 @@ def main():
             nets[name] = connections(lines, start, end)
             for pin in nets[name]:
                 net_of[pin] = name
-    for inst in (MOVED_INPUT[0], LOOSE_FLOP, f"spare_{MISSING_CLUSTER}_sdfhx1_12"):
+    for inst in (MOVED_INPUT[0], LOOSE_FLOP, f"spare_{MISSING_CLUSTER}_sdfhx1_14"):
         if inst not in masters:
             print(f"{sys.argv[1]} has no {inst}")
             return 1
@@ -122,7 +122,7 @@ def main():
     # over the gap, as if the cluster had never been built.
     prefix = re.compile(r"spare_%s_" % MISSING_CLUSTER)
     gone = {inst for inst in masters if prefix.match(inst)}
-    flop = f"spare_{MISSING_CLUSTER}_sdfhx1_12"
+    flop = f"spare_{MISSING_CLUSTER}_sdfhx1_14"
     scan_in, scan_out = net_of[(flop, "SI")], net_of[(flop, "QN")]
     dropped_nets = {f"spare_{MISSING_CLUSTER}_low", f"spare_{MISSING_CLUSTER}_high", scan_out}
     changed = {}
