@@ -513,6 +513,155 @@ doc-spares-picture:
 	set -o pipefail; $(PICTURE_PYTHON) flow/spares_picture.py $(SPARES_FLOW)/final.def $(SPARES_FLOW)/reports/spares.txt doc/spares.png \
 		| tee $(SPARES_PICTURE_DIR)/spares_picture.log
 
+# Metal-only ECO on release 2.1
+# A patch in the form that flow/eco_patch.py writes is mapped onto free
+# spare cells of release 2.1 and laid out on a copy of its final layout
+# in metal alone: no cell is added, moved or removed, and only the nets
+# whose pins change are routed again. The rehearsal moves one gated gather
+# register bit and its small cone onto spares without a change of
+# function. Every output is in build/spares_eco.
+SPARE_ECO_DIR := build/spares_eco
+SPARE_ECO_START := $(SPARES_FLOW)
+SPARE_ECO_VARIANT := 'compact spares'
+SPARE_ECO_SETTINGS := flow/settings.tcl flow/compact.tcl flow/spares.tcl
+SPARE_ECO_REACH := 25
+# A spare flop on a gate's leaf is clocked about 35 ps after its scan
+# predecessor on the ungated tree at FF. One spare BUFx2 ahead of its scan
+# input left 8 ps of shift hold in the rehearsal, so two go there.
+SPARE_ECO_SCAN_BUFFERS := 2
+# CI maps onto the clock tree stage's DEF, which holds every spare.
+SPARE_ECO_DEF ?= $(SPARE_ECO_START)/final.def
+SPARE_ECO_MAP = python3 flow/spare_map.py --def $(SPARE_ECO_DEF) --platform $(PLATFORM_DIR) \
+	--reach $(SPARE_ECO_REACH) --scan-buffers $(SPARE_ECO_SCAN_BUFFERS)
+SPARE_ECO_LAYOUT = FLOW_BUILD_DIR=$(SPARE_ECO_DIR) FLOW_VARIANT=$(SPARE_ECO_VARIANT) FLOW_SPARE_MAP=$(SPARE_ECO_DIR)/map.tcl
+
+# The rehearsal's patch is written from release 2.1's final netlist, so
+# that it follows the layout when release 2.1 is built again. A pattern
+# lets the script take the gated register whose cone has the most gates
+# of spare kinds.
+SPARE_ECO_REGISTERS := u_gather.*
+SPARE_ECO_PATCH ?= $(SPARE_ECO_DIR)/rehearsal/patch.tcl
+
+$(SPARE_ECO_DIR)/rehearsal/patch.tcl: FORCE
+	$(call stage,$@,$(SPARE_ECO_START)/final.v flow/spare_rehearsal.py flow/eco_patch.py flow/spare_map.py,python3 flow/spare_rehearsal.py --netlist $(SPARE_ECO_START)/final.v --register '$(SPARE_ECO_REGISTERS)' --output $@)
+
+# Mapping: each new cell onto the nearest free spare of its function
+$(SPARE_ECO_DIR)/map.tcl: $(SPARE_ECO_PATCH) FORCE
+	$(call stage,$@,$(SPARE_ECO_PATCH) $(SPARE_ECO_START)/final.def flow/spare_map.py flow/spare_def.py,$(SPARE_ECO_MAP) --patch $(SPARE_ECO_PATCH) --output $@ --report $(SPARE_ECO_DIR)/reports/map.txt)
+
+# Layout: the connections on the database, the changed nets routed in a
+# scratch session with every other wire held, and their wires spliced
+# into the patched DEF
+$(SPARE_ECO_DIR)/patched.def: $(SPARE_ECO_DIR)/map.tcl FORCE
+	$(call stage,$@,$(SPARE_ECO_START)/final.odb $(SPARE_ECO_PATCH) $< flow/spare_eco.tcl $(SPARE_ECO_SETTINGS),$(SPARE_ECO_LAYOUT) FLOW_SPARE_START=$(SPARE_ECO_START)/final.odb FLOW_SPARE_PATCH=$(SPARE_ECO_PATCH) $(call layout_command,flow/spare_eco.tcl))
+
+$(SPARE_ECO_DIR)/routed.def: $(SPARE_ECO_DIR)/patched.def FORCE
+	$(call stage,$@,$< $(SPARE_ECO_DIR)/changed_nets.txt flow/spare_route.tcl $(SPARE_ECO_SETTINGS),$(SPARE_ECO_LAYOUT) $(call layout_command,flow/spare_route.tcl))
+
+$(SPARE_ECO_DIR)/final.def: $(SPARE_ECO_DIR)/routed.def FORCE
+	$(call stage,$@,$< $(SPARE_ECO_DIR)/patched.def $(SPARE_ECO_DIR)/changed_nets.txt flow/spare_splice.py flow/spare_def.py,python3 flow/spare_splice.py --patched $(SPARE_ECO_DIR)/patched.def --routed $< --changed $(SPARE_ECO_DIR)/changed_nets.txt --output $@)
+
+# Every held net's wires, the cells, ports and supply wires against
+# release 2.1
+$(SPARE_ECO_DIR)/reports/held_wires.txt: $(SPARE_ECO_DIR)/final.def FORCE
+	$(call stage,$@,$< $(SPARE_ECO_START)/final.def flow/spare_compare.py flow/spare_def.py,python3 flow/spare_compare.py --start $(SPARE_ECO_START)/final.def --final $< --report $@)
+
+# Netlist, parasitics and timing of the final layout, read from its DEF.
+# Nothing is written back to the layout.
+$(SPARE_ECO_DIR)/final.v: $(SPARE_ECO_DIR)/final.def FORCE
+	$(call stage,$@,$< $(SPARE_ECO_DIR)/map.tcl flow/spare_final.tcl $(SDC_FILES) $(SPARE_ECO_SETTINGS),$(SPARE_ECO_LAYOUT) FLOW_SDC=$(FUNC_SDC) $(call layout_command,flow/spare_final.tcl))
+
+$(SPARE_ECO_DIR)/final.gds: $(SPARE_ECO_DIR)/final.def FORCE
+	$(call stage,$@,$< flow/gds.py,$(GDS_MERGE) flow/gds.py --def $< --top $(call design_field,top) \
+		--technology $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(CELL_LEF) --gds $(CELL_GDS) \
+		--allow-empty '$(GDS_ALLOW_EMPTY)' --work $(SPARE_ECO_DIR)/klayout --output $@)
+
+.PHONY: spare-patch spare-map spare-layout spare-final spare-gds spare-signoff spare-probe
+spare-patch: $(SPARE_ECO_DIR)/rehearsal/patch.tcl
+spare-map: $(SPARE_ECO_DIR)/map.tcl
+	@cat $(SPARE_ECO_DIR)/reports/map.txt
+spare-layout: $(SPARE_ECO_DIR)/reports/held_wires.txt
+	@sed -n '1,/^rerouted nets:/p' $<
+spare-final: $(SPARE_ECO_DIR)/final.v spare-layout
+	@cat $(SPARE_ECO_DIR)/reports/final.txt
+spare-gds: $(SPARE_ECO_DIR)/final.gds spare-final
+
+# Sign-off of the rehearsal, about 30 minutes, against release 2.1's
+# final layout as the frozen start
+spare-signoff: spare-gds
+	signoff run signoff/orpiment_gob_rehearsal.toml --out $(SPARE_ECO_DIR)/signoff
+
+# Capacity probe: release 1.1's patch taken as new on release 2.1, which
+# already has its function. Each new register is aimed at its namesake in
+# release 2.1 and each gate at the mean of its nets. What finds no spare
+# is listed, not stopped on.
+spare-probe:
+	@test -s $(ECO_FLOW)/patch.tcl || $(MAKE) eco-patch
+	@mkdir -p $(SPARE_ECO_DIR)/probe
+	$(SPARE_ECO_MAP) --patch $(ECO_FLOW)/patch.tcl --pin-registers --survey --report $(SPARE_ECO_DIR)/probe/probe.txt > $(SPARE_ECO_DIR)/probe/probe.log
+	@tail -n 1 $(SPARE_ECO_DIR)/probe/probe.log
+	@sed -n '/^kind/,/^$$/p' $(SPARE_ECO_DIR)/probe/probe.txt
+
+# The mapping must stop on a patch that wants more spares of a kind than
+# lie within reach, and on one with a function that no spare kind has,
+# each with its own message.
+SPARE_ECO_CASES := reach function
+SPARE_ECO_CASE_PATCH.reach := tests/cases/spare_out_of_reach.tcl
+SPARE_ECO_CASE_MESSAGE.reach := no free XOR2 spare within $(SPARE_ECO_REACH) um of
+SPARE_ECO_CASE_PATCH.function := tests/cases/spare_no_function.tcl
+SPARE_ECO_CASE_MESSAGE.function := (AND3x1_ASAP7_75t_L) has a function that no spare kind has
+
+.PHONY: check-spare-map-cases check-spare-held-case $(addprefix check-spare-map-,$(SPARE_ECO_CASES))
+check-spare-map-cases: $(addprefix check-spare-map-,$(SPARE_ECO_CASES))
+	@echo "PASS check-spare-map-cases: the mapping stops on each case with its own message, as it must"
+
+$(addprefix check-spare-map-,$(SPARE_ECO_CASES)): check-spare-map-%:
+	@mkdir -p $(SPARE_ECO_DIR)/cases/$*
+	@log=$(SPARE_ECO_DIR)/cases/$*/map.log; \
+	if $(SPARE_ECO_MAP) --patch $(SPARE_ECO_CASE_PATCH.$*) --output $(SPARE_ECO_DIR)/cases/$*/map.tcl \
+			--report $(SPARE_ECO_DIR)/cases/$*/map.txt > $$log 2>&1; then \
+		echo "FAIL check-spare-map-$*: the mapping passed $(SPARE_ECO_CASE_PATCH.$*), see $$log"; exit 1; \
+	fi; \
+	grep -q '^FAIL: .*$(SPARE_ECO_CASE_MESSAGE.$*)' $$log \
+		|| { echo "FAIL check-spare-map-$*: the mapping stopped without the case's message, see $$log"; exit 1; }; \
+	echo "PASS check-spare-map-$*: $$(grep -m1 '^FAIL: ' $$log | cut -c7-)"
+
+# The layout step must stop on a mapping onto a cell that is no free spare.
+SPARE_ECO_TAKEN_CASE := $(SPARE_ECO_DIR)/cases/taken
+
+.PHONY: check-spare-layout-case
+check-spare-layout-case:
+	@mkdir -p $(SPARE_ECO_TAKEN_CASE)
+	@log=$(SPARE_ECO_TAKEN_CASE)/layout.log; \
+	if FLOW_BUILD_DIR=$(SPARE_ECO_TAKEN_CASE) FLOW_VARIANT=$(SPARE_ECO_VARIANT) FLOW_SPARE_START=$(SPARE_ECO_START)/final.odb \
+			FLOW_SPARE_PATCH=tests/cases/spare_taken_patch.tcl FLOW_SPARE_MAP=tests/cases/spare_taken_map.tcl \
+			$(call layout_command,flow/spare_eco.tcl) > $$log 2>&1; then \
+		echo "FAIL check-spare-layout-case: the layout step took the working register, see $$log"; exit 1; \
+	fi; \
+	grep -q '^FLOW-FAIL: spare .* is not free: D is on ' $$log \
+		|| { echo "FAIL check-spare-layout-case: the layout step stopped without naming the taken spare, see $$log"; exit 1; }; \
+	echo "PASS check-spare-layout-case: $$(grep -m1 '^FLOW-FAIL: ' $$log | cut -c12-)"
+
+# The held-wire check must fail on a copy of release 2.1 with one wire
+# shifted by a track and on one with a cell moved by a site.
+SPARE_ECO_HELD_CASE := $(SPARE_ECO_DIR)/cases/held
+
+check-spare-held-case:
+	@mkdir -p $(SPARE_ECO_HELD_CASE)
+	python3 tests/cases/spare_held_faults.py $(SPARE_ECO_START)/final.def $(SPARE_ECO_HELD_CASE)
+	@for fault in moved_wire moved_cell; do \
+		if python3 flow/spare_compare.py --start $(SPARE_ECO_START)/final.def --final $(SPARE_ECO_HELD_CASE)/$$fault.def \
+				--report $(SPARE_ECO_HELD_CASE)/$$fault.txt > $(SPARE_ECO_HELD_CASE)/$$fault.log 2>&1; then \
+			echo "FAIL check-spare-held-case: the check passed $$fault.def"; exit 1; \
+		fi; \
+		grep -m1 '^FAIL' $(SPARE_ECO_HELD_CASE)/$$fault.log; \
+	done
+	@grep -q '^FAIL: held net .* has other wires than at the start$$' $(SPARE_ECO_HELD_CASE)/moved_wire.log \
+		|| { echo "FAIL check-spare-held-case: the shifted wire was not named"; exit 1; }
+	@grep -q '^FAIL: COMPONENTS differ' $(SPARE_ECO_HELD_CASE)/moved_cell.log \
+		|| { echo "FAIL check-spare-held-case: the moved cell was not found"; exit 1; }
+	@echo "PASS check-spare-held-case: the check fails on the shifted wire and on the moved cell, as it must"
+
 # Release checksums
 # The sums of every release's files are committed in the release notes.
 # make signoff compares the rebuilt releases with them.
