@@ -85,6 +85,17 @@ def distance(a, b):
     return abs(a[0] - b[0]) + abs(a[1] - b[1])
 
 
+
+def heap_entries(names, place, free, mapping):
+    """Every pair of a cell and a free spare of its function within reach."""
+    entries = []
+    for name in names:
+        for spare in mapping.candidates(name, free):
+            gap = distance(place[name], mapping.design.center(spare))
+            if gap <= mapping.reach:
+                entries.append((gap, name, spare))
+    return entries
+
 class Mapping:
     def __init__(self, design, patch, reach, pin_registers, survey, scan_buffer_count):
         self.design = design
@@ -235,6 +246,31 @@ class Mapping:
                 continue
             self.spare[name] = (spare, gap / self.units)
             used.add(spare)
+
+        # Nearest first can leave a cell without a spare that another cell
+        # took although it had others in reach. An augmenting path then
+        # hands such spares on, so that every cell is mapped whenever any
+        # assignment within reach exists.
+        reachable = {}
+        for gap, name, spare in heap_entries(names, place, free, self):
+            reachable.setdefault(name, []).append((gap, spare))
+        owner = {self.spare[name][0]: name for name in names if name in self.spare}
+
+        def augment(name, seen):
+            for gap, spare in sorted(reachable.get(name, [])):
+                if spare in seen or (spare in used and spare not in owner):
+                    continue
+                seen.add(spare)
+                if spare not in owner or augment(owner[spare], seen):
+                    owner[spare] = name
+                    self.spare[name] = (spare, gap / self.units)
+                    used.add(spare)
+                    return True
+            return False
+
+        for name in sorted(names):
+            if name not in self.spare:
+                augment(name, set())
         for name in sorted(names):
             if name in self.spare:
                 continue
