@@ -356,7 +356,7 @@ adds spare cells for metal-only changes. Testbench runs are given by their names
    * - P1
      - The spare flops sit on the clock tree and in the scan chains, so after stitching each has
        CLK on a clock leaf, SE on ``scan_en``, SI on the previous flop and QN on the next SI. A
-       spare check that held every spare input on a tie net would fail all 146 flops of a correct
+       spare check that held every spare input on a tie net would fail all 153 flops of a correct
        layout, four pins each.
      - serious
      - Spare flops have a rule of their own in the spare check: D on a tie net, CLK on the
@@ -379,8 +379,10 @@ adds spare cells for metal-only changes. Testbench runs are given by their names
        9 to 12 clusters lie within 25 um of a point, fewer near the east edge, so the index
        register would find about 6 of its 22 flops in reach.
      - serious
-     - Register groups of 24 flops, 24 inverters and 12 NOR2 gates sit beside the sorter's
-       result and the gather's index registers, and beside the scheduler.
+     - Register groups of 24 flops, 24 inverters, 24 buffers and 12 NOR2 gates sit on the
+       sorter's and the gather's registers of the index beat's power field, and beside the
+       scheduler. After the first probe, clusters got four inverters and the grid was centred in
+       the core.
      - The mapping step on release 1.1's patch, its 134 cells taken as new (run record Spare
        capacity probe)
    * - P4
@@ -388,8 +390,8 @@ adds spare cells for metal-only changes. Testbench runs are given by their names
        ``pclk`` flop, and a ``clk`` spare moved to ``pclk`` would leave a chain that mixes clocks,
        whose shift hop crosses two asynchronous clocks.
      - serious
-     - Eight spare flops on ``pclk`` beside the APB registers, with eight inverters and four NOR2
-       gates, in the ``pclk`` chain.
+     - Eight spare flops on ``pclk`` beside the APB registers, with eight inverters, eight buffers
+       and four NOR2 gates, in the ``pclk`` chain.
      - The spare check's chain item on release 2.1 (every chain on one clock) and its count of
        ``pclk`` spare flops within 25 um of the APB registers
 

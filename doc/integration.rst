@@ -702,16 +702,16 @@ integration constraints replace release 2.0's, because the layout was built agai
      - ``views/release-2.1/orpiment_gob_ss.lib`` and ``orpiment_gob_ff.lib``
    * - ``clk`` insertion at SS, least and most, and mean arrival
      - 163.0, 211.8 ps, 186.5 ps
-     - 157.4, 208.7 ps, 182.7 ps
+     - 160.0, 200.9 ps, 178.2 ps
    * - ``clk`` insertion at FF, least and most, and mean arrival
      - 103.0, 133.8 ps, 115.7 ps
-     - 102.9, 133.0 ps, 114.1 ps
+     - 97.8, 125.5 ps, 108.6 ps
    * - ``pclk`` insertion at SS, least and most, and mean arrival
      - 41.0, 55.2 ps, 49.7 ps
-     - 42.1, 55.3 ps, 49.9 ps
+     - 62.8, 74.1 ps, 69.0 ps
    * - ``pclk`` insertion at FF, least and most, and mean arrival
      - 25.3, 33.0 ps, 29.8 ps
-     - 26.3, 33.2 ps, 30.2 ps
+     - 37.7, 44.6 ps, 41.9 ps
    * - Drop inside the block, worst rail
      - 1.81% on VSS
      - 1.78% (12.4 mV) on VSS, at a bank's clock buffer; 1.43% on VDD
@@ -719,13 +719,15 @@ integration constraints replace release 2.0's, because the layout was built agai
      - +10.7 ps
      - +11.5 ps
 
-The registers of the FFT and the packer that talk to the block should be clocked about 183 ps (SS)
-after the edge reaches ``clk``, 4 ps earlier than for release 2.0.
+The registers of the FFT and the packer that talk to the block should be clocked about 178 ps (SS)
+after the edge reaches ``clk``, 8 ps earlier than for release 2.0. The ``pclk`` tree is 19 ps
+later than release 2.0's at SS, since it now also clocks the eight ``pclk`` spare flops, which
+the 4 ns APB port budgets absorb.
 
 Spare cells
 -----------
 
-The block holds 1,207 spare cells, all LVT, in 66 clusters spread over the standard-cell rows and
+The block holds 1,545 spare cells, all LVT, in 73 clusters spread over the standard-cell rows and
 four register groups:
 
 .. list-table::
@@ -734,21 +736,21 @@ four register groups:
    * - Where
      - Cells in each
      - Clock of the flops
-   * - 66 clusters, one every 15 um, no standard cell more than 13 um from one
-     - 2 INVx1, 2 BUFx2, 2 NAND2xp5, 2 NOR2xp33, AOI22xp5, OAI22xp5, XOR2xp5, AO22x1, SDFHx1,
+   * - 73 clusters, one every 15 um or closer, no standard cell more than 14.4 um from one
+     - 4 INVx1, 2 BUFx2, 2 NAND2xp5, 2 NOR2xp33, AOI22xp5, OAI22xp5, XOR2xp5, AO22x1, SDFHx1,
        TIELOx1, TIEHIx1
      - ``clk``
-   * - group ``sorter``, beside the sorter's result registers, about (158, 71) um
-     - 24 SDFHx1, 24 INVx1, 12 NOR2xp33, tie-low cells
+   * - group ``sorter``, on the sorter's power-field registers, about (168, 56) um
+     - 24 SDFHx1, 24 INVx1, 24 BUFx2, 12 NOR2xp33, tie-low cells
      - ``clk``
-   * - group ``gather``, beside the gather's index registers, about (156, 68) um
-     - 24 SDFHx1, 24 INVx1, 12 NOR2xp33, tie-low cells
+   * - group ``gather``, on the gather's power-field registers, about (169, 52) um
+     - 24 SDFHx1, 24 INVx1, 24 BUFx2, 12 NOR2xp33, tie-low cells
      - ``clk``
    * - group ``scheduler``, about (62, 6) um
-     - 24 SDFHx1, 24 INVx1, 12 NOR2xp33, tie-low cells
+     - 24 SDFHx1, 24 INVx1, 24 BUFx2, 12 NOR2xp33, tie-low cells
      - ``clk``
    * - group ``apb``, beside the APB registers, about (86, 4) um
-     - 8 SDFHx1, 8 INVx1, 4 NOR2xp33, tie-low cells
+     - 8 SDFHx1, 8 INVx1, 8 BUFx2, 4 NOR2xp33, tie-low cells
      - ``pclk``
 
 A spare is named ``spare_GROUP_KIND_N``, where GROUP is ``cNN`` for a cluster. Its inputs are held
@@ -767,11 +769,13 @@ spare of its function within 25 um. A change that needs a function that no spare
 spares of a kind than lie within reach, cannot be made in metal and is reported as such before any
 layout work. Otherwise the mapped spares' inputs are cut from their tie nets and wired to the new
 nets, a used spare flop's clock pin is moved onto the gated clock leaf of the register that it
-extends, and only the changed nets are routed again, with every other wire held. The base layers
-and M1 stay as they are, and so do the cell places and the fill.
+extends, and only the changed nets are routed again, with every other wire held. The base layers,
+the cell places and the fill stay as they are, and so does M1 but at the pins that the change
+rewires, where the new vias land.
 
-The change is delivered as a new GDS, whose layers below V1 equal release 2.1's, with its netlist,
+The change is delivered as a new GDS, whose base layers equal release 2.1's, with its netlist,
 SPEF, Liberty models and integration constraints. The LEF abstract does not change, since no pin
 moves. Its sign-off holds it to release 2.1's final layout with ``[frozen]`` keeping the base
-layers, ports, pins, pin order, outline and M1, and with no cell added or moved. The run record
-Spare ECO rehearsal describes a rehearsal of this flow on release 2.1.
+layers, ports, pins, pin order, outline, and M1 on every net that it does not rewire, and with no
+cell added or moved. The run record Spare ECO rehearsal describes a rehearsal of this flow on
+release 2.1.

@@ -1414,12 +1414,15 @@ What a metal-only change may touch
 ----------------------------------
 
 A metal-only change keeps every base layer (wells, implants and Vt, active, gate, the local
-interconnect and their contacts) and M1, so it adds, removes and moves no cell, and fill stays.
-It may change the vias from V1 up and the signal wires on M2 to M7, with every third M7 track
-still left to the chip top and the supply grid on M8 and M9 unchanged. Spare cells have their
-pins on M1, which is reached from M2 through V1, so a spare is taken into use by cutting its
-inputs' wires from the tie net and routing them to the new nets. A used spare flop's CLK wire
-is cut from the ungated leaf and routed to the nearest wire of the gated leaf net of its register.
+interconnect and their contacts), so it adds, removes and moves no cell, and fill stays. It may
+change the vias from V1 up and the signal wires on M2 to M7, with every third M7 track still left
+to the chip top and the supply grid on M8 and M9 unchanged. M1 stays on every net whose pins the
+change leaves alone. Every cell pin is on M1 and is reached from M2 through a V1 via, whose M1
+enclosure (18 by 22 nm) can reach past an 18 nm pin bar, so the M1 mask changes at the pins that
+the change rewires and nowhere else. A spare is taken into use by moving its inputs' wires from
+the tie net to the new nets, and a used spare flop's CLK wire from the ungated leaf to the gated
+leaf net of its register. The old cells' inputs move onto spare tie nets, so they become spares
+in turn.
 
 Costs
 -----

@@ -89,7 +89,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("spare_report")
     parser.add_argument("output")
-    parser.add_argument("--zoom", default="142,58,172,90", help="window of the zoom panel in um: left,bottom,right,top")
+    parser.add_argument("--zoom", default="142,38,172,70", help="window of the zoom panel in um: left,bottom,right,top")
     parser.add_argument("--magnification", type=float, default=4.0)
     parser.add_argument("--width", type=int, default=1600, help="image width in pixels")
     args = parser.parse_args()
