@@ -564,7 +564,7 @@ $(SPARE_ECO_DIR)/final.def: $(SPARE_ECO_DIR)/routed.def FORCE
 # Every held net's wires, the cells, ports and supply wires against
 # release 2.1
 $(SPARE_ECO_DIR)/reports/held_wires.txt: $(SPARE_ECO_DIR)/final.def FORCE
-	$(call stage,$@,$< $(SPARE_ECO_START)/final.def flow/spare_compare.py flow/spare_def.py,python3 flow/spare_compare.py --start $(SPARE_ECO_START)/final.def --final $< --report $@)
+	$(call stage,$@,$< $(SPARE_ECO_START)/final.def $(SPARE_ECO_DIR)/renamed.txt flow/spare_compare.py flow/spare_def.py,python3 flow/spare_compare.py --start $(SPARE_ECO_START)/final.def --final $< --renamed $(SPARE_ECO_DIR)/renamed.txt --report $@)
 
 # Netlist, parasitics and timing of the final layout, read from its DEF.
 # Nothing is written back to the layout.

@@ -11,7 +11,9 @@ SECTIONS = ("COMPONENTS", "PINS", "SPECIALNETS")
 
 def section_text(design, name):
     first, last = design.bounds[name]
-    return [line.rstrip() for line in design.lines[first:last + 1]]
+    lines = [line.rstrip() for line in design.lines[first:last + 1]]
+    # Cells are compared as a set, since exchanged names change their order.
+    return sorted(lines) if name == "COMPONENTS" else lines
 
 
 def other_text(design, name):
@@ -40,11 +42,29 @@ def main():
     parser.add_argument("--start", required=True, help="DEF of the start layout")
     parser.add_argument("--final", required=True, help="DEF after the ECO")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--renamed", help="pairs of exchanged instance names, one pair a line")
     arguments = parser.parse_args()
 
     start = Design(arguments.start)
     final = Design(arguments.final)
     faults = []
+
+    # A register and the spare that took it over exchange names. The final
+    # layout is read with the names given back, so that each cell is
+    # compared with itself.
+    exchange = {}
+    if arguments.renamed:
+        with open(arguments.renamed) as pairs:
+            for line in pairs:
+                words = line.split()
+                if not words:
+                    continue
+                if len(words) != 2:
+                    sys.exit(f"{arguments.renamed}: cannot read '{line.strip()}'")
+                exchange[words[0]] = words[1]
+                exchange[words[1]] = words[0]
+    if exchange:
+        final.exchange_names(exchange)
 
     for name in SECTIONS:
         if section_text(start, name) != section_text(final, name):
@@ -84,7 +104,8 @@ def main():
              f"held nets             {held}",
              f"held nets unchanged   {unchanged_wires}",
              f"nets rerouted         {rerouted + len(added)} ({rerouted} with other pins, {len(added)} new)",
-             f"nets removed          {len(removed)}", ""]
+             f"nets removed          {len(removed)}",
+             f"names exchanged       {len(exchange) // 2}", ""]
     lines.append("rerouted nets:")
     lines += [f"  {name}" for name in sorted(rerouted_names) + [f"{name} (new)" for name in added]]
     lines.append("removed nets:")

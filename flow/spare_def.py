@@ -90,6 +90,15 @@ class Design:
                 yield start, index + 1
                 start = None
 
+    def exchange_names(self, exchange):
+        """Reads the layout again with each instance name in exchange replaced."""
+        pattern = re.compile(r"(?<=[ (])(" + "|".join(re.escape(name) for name in exchange) + r")(?= )")
+        self.lines = [pattern.sub(lambda match: exchange[match.group(1)], line) for line in self.lines]
+        for table in (self.master, self.location, self.orient, self.port_net, self.port_location,
+                      self.nets, self.net_lines, self.net_of):
+            table.clear()
+        self.read()
+
     def read(self):
         bounds = self.sections()
         self.bounds = bounds

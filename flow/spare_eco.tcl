@@ -301,6 +301,29 @@ if {$moved || [llength [$block getInsts]] != [dict size $start_cells]} {
     fail "cells were added, moved or removed"
 }
 
+# Names
+# A register whose flop was freed takes the name of the spare that now
+# holds it, and the freed flop the spare's name, so that the RTL check and
+# the constraints find the register by its name. No cell moves.
+set renamed {}
+foreach entry $eco_freed {
+    set name [lindex $entry 0]
+    if {![dict exists $spare_of $name]} continue
+    set old [$block findInst $name]
+    if {![string match SDFH* [[$old getMaster] getName]]} continue
+    set spare [dict get $spare_of $name]
+    set spare_name [$spare getName]
+    $old rename "${spare_name}_exchange"
+    $spare rename $name
+    $old rename $spare_name
+    lappend renamed [list $name $spare_name]
+}
+set channel [open $build_dir/renamed.txt w]
+foreach pair $renamed {
+    puts $channel [join $pair " "]
+}
+close $channel
+
 write_def $build_dir/patched.def
 set channel [open $build_dir/changed_nets.txt w]
 puts $channel [join [lsort $changed] \n]
@@ -319,6 +342,10 @@ foreach line $clock_report {
 puts $report "changed nets:"
 foreach name [lsort $changed] {
     puts $report "  $name"
+}
+puts $report "names exchanged: register, spare"
+foreach pair $renamed {
+    puts $report "  [join $pair {  }]"
 }
 puts $report "removed nets:"
 foreach name [lsort $removed] {

@@ -44,8 +44,10 @@ except = [
     "spare_scan_spare_c23_sdfhx1_14_0",
     "spare_scan_spare_c23_sdfhx1_14_1",
     "spare_sorter_tie3_low",
+    "_014408_",
+    "net15473",
 ]
-reason = "a metal-only change keeps every cell, fill and the cells' first metal of release 2.1, and the chip top sees the same block. The nets under except are those whose pins the change moves (the rehearsal's changed_nets.txt): every cell pin is on M1, so each new connection lands a VIA12, whose M1 enclosure is part of that net's M1, on the pin. Every other net's M1 and VIA12 must be as at the start."
+reason = "a metal-only change keeps every cell, fill and the cells' first metal of release 2.1, and the chip top sees the same block. The nets under except are those whose pins the change moves (the rehearsal's changed_nets.txt) and the two nets that it empties and removes: every cell pin is on M1, so each new connection lands a VIA12, whose M1 enclosure is part of that net's M1, on the pin. Every other net's M1 and VIA12 must be as at the start."
 
 # A metal-only change adds and moves no cell.
 [[goal]]
