@@ -59,3 +59,43 @@ orpiment_gob_eco,setup_slack_ns,0.05328
 orpiment_gob_eco,synth_cells,44837
 orpiment_gob_eco,timed_endpoints,47116
 orpiment_gob_eco,wire_length_um,345725
+orpiment_gob_rehearsal,bench_idle_end_ns,12912.9
+orpiment_gob_rehearsal,bench_idle_start_ns,2912.9
+orpiment_gob_rehearsal,bench_partial_end_ns,33392.8
+orpiment_gob_rehearsal,bench_partial_start_ns,16966.7
+orpiment_gob_rehearsal,bench_subcarriers_per_us,66.42
+orpiment_gob_rehearsal,bench_workload_end_ns,66219.6
+orpiment_gob_rehearsal,bench_workload_start_ns,16911.2
+orpiment_gob_rehearsal,cell_area_um2,8894.02
+orpiment_gob_rehearsal,core_area_um2,21120.7
+orpiment_gob_rehearsal,die_area_um2,22408.9
+orpiment_gob_rehearsal,excepted_endpoints,2248
+orpiment_gob_rehearsal,exceptions,13
+orpiment_gob_rehearsal,hold_slack_ns,0.010709
+orpiment_gob_rehearsal,max_delays_ns,10.941
+orpiment_gob_rehearsal,period_ns,0.941
+orpiment_gob_rehearsal,power_mw,83.4625
+orpiment_gob_rehearsal,setup_slack_ns,0.058519
+orpiment_gob_rehearsal,synth_cells,44837
+orpiment_gob_rehearsal,timed_endpoints,47422
+orpiment_gob_rehearsal,wire_length_um,323449
+orpiment_gob_spares,bench_idle_end_ns,12912.9
+orpiment_gob_spares,bench_idle_start_ns,2912.9
+orpiment_gob_spares,bench_partial_end_ns,33392.8
+orpiment_gob_spares,bench_partial_start_ns,16966.7
+orpiment_gob_spares,bench_subcarriers_per_us,66.42
+orpiment_gob_spares,bench_workload_end_ns,66219.6
+orpiment_gob_spares,bench_workload_start_ns,16911.2
+orpiment_gob_spares,cell_area_um2,8894.02
+orpiment_gob_spares,core_area_um2,21120.7
+orpiment_gob_spares,die_area_um2,22408.9
+orpiment_gob_spares,excepted_endpoints,2248
+orpiment_gob_spares,exceptions,13
+orpiment_gob_spares,hold_slack_ns,0.010709
+orpiment_gob_spares,max_delays_ns,10.941
+orpiment_gob_spares,period_ns,0.941
+orpiment_gob_spares,power_mw,83.4639
+orpiment_gob_spares,setup_slack_ns,0.058519
+orpiment_gob_spares,synth_cells,44837
+orpiment_gob_spares,timed_endpoints,47422
+orpiment_gob_spares,wire_length_um,323301
