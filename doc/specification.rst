@@ -1303,8 +1303,8 @@ core, 12 columns by 9 rows, so that the cells along opposite edges are equally f
 cluster, and a grid point that falls outside the rows (in a macro or its 2 um halo) gets no
 cluster. That leaves 58. The rows are then sampled every micron, and the point furthest from any
 cluster gets a cluster of its own until no row site is more than 15 um from one. That adds 15
-clusters in the gaps that the macros leave, most of them in the pin channels, which hold the
-ring's registers and the banks' hold buffers, so release 2.1 has 73. Once the legalizer has moved
+clusters in the gaps that the macros leave: 11 in the macros' pin channels, which hold the ring's
+registers and the banks' hold buffers, and 4 along the ring row's east edge. Release 2.1 has 73. Once the legalizer has moved
 the clusters' cells to free sites, no standard cell lies more than 14.4 um from a cluster's
 centre.
 
@@ -1460,8 +1460,10 @@ The table compares release 2.1 with release 2.0, from the final stages of their 
 The count of placed cells rose by 1,056, less than the 1,545 spares, because the hold repair
 needed 1,015 fewer buffers (2,850) in this layout. The 153 spare flops are clock sinks on the
 ungated trees, which lowers the share of gated flops (see the README for the measured share).
-Their leakage is 0.65 uW at TT by the library's tables, against 1.15 mW of leakage for the whole
-block in release 2.1's sign-off power run.
+Their leakage is 0.65 uW at TT by the library's tables, 0.5% of the standard cells' 0.133 mW in
+release 2.1's power check. In the idle run the 402 flops on ungated trees, 153 of them spares, keep
+toggling their clock pins, so the idle share rose from 6.3% to 7.8% of full load, against the
+limit of 14%.
 
 Verification
 ============

@@ -97,3 +97,77 @@ OR3 and OA22).
 
 The spares cost the flow no setup. The spread in setup, hold buffers and SLVT between the builds
 comes from the repairs, which start from a different legal placement each time.
+
+Sign-off
+--------
+
+``make signoff RECORD=1`` in a clean clone of commit 6c6e690 rebuilt all four layouts in 2 hours 8
+minutes. Release 2.1's final DEF, netlist and GDS there equal the third build's byte for byte, and
+releases 1.0, 1.1 and 2.0 equal the release checksums. Every configuration passed, release 2.1's
+with 30 checks and the record written, and every own check passed on its final netlist, the spare
+check among them.
+
+.. list-table:: Sign-off figures of release 2.0 and release 2.1
+   :header-rows: 1
+
+   * - figure
+     - target
+     - release 2.0
+     - release 2.1
+   * - setup, func SS
+     - met
+     - +56.4 ps
+     - +58.5 ps
+   * - hold, SS, TT and FF in both modes
+     - FF at least +10 ps
+     - +27.8, +17.4, +10.7 ps
+     - +31.1, +18.1, +10.7 ps
+   * - clock skew and mean latency at SS
+     - skew at most 35 ps
+     - 30.6 ps, 215 ps
+     - 25.5 ps, 203 ps
+   * - port skew, SS, func and shift
+     -
+     - 9.9, 15.6 ps
+     - 9.5, 11.8 ps
+   * - static drop, VSS and VDD
+     - at most 3%
+     - 1.81%, 1.43%
+     - 1.77%, 1.43%
+   * - power at TT
+     -
+     - 83.2 mW
+     - 83.5 mW
+   * - placed cells, routed utilization
+     -
+     - 55,368, 73.1%
+     - 56,424, 73.6%
+   * - SLVT share
+     - at most 25%
+     - 23.0%
+     - 20.4%
+   * - idle, a third of groups
+     - at most 14%, 45%
+     - 6.3%, 41.0%
+     - 7.8%, 42.0%
+   * - gated flops
+     - at least 92%
+     - 97.8%
+     - 96.4% (10,916 of 11,318)
+   * - scan flops shifted
+     - every chain
+     - 11,149
+     - 11,302
+
+The spare flops raise the idle share, since the 402 flops on ungated trees, 153 of them spares,
+keep toggling their clock pins when every group is off. The ``pclk`` tree now also clocks eight
+spare flops and is 19 ps later at SS, well inside the 4 ns APB budgets. The timing models read up
+to 17.3 ps worse than the routed block on 53 port checks (the APB outputs' hold at SS the most),
+and none reads better.
+
+What was not checked
+--------------------
+
+The spares were not tried in use here: the rehearsal and the probe have records of their own. The
+groups sit where release 1.1's change and the unit registers put them, so a change far from them
+has only the clusters near it.

@@ -19,7 +19,9 @@ of its own clock. ``flow/spare_eco.tcl`` then rewires a copy of release 2.1's da
 inputs leave their tie nets for the new nets, their outputs take the old cells' loads, the spare
 flop's CLK moves from its ungated leaf onto a leaf of the register's clock gate, two spare buffers go
 ahead of its scan input, and the old cells' inputs move onto the nearest spare tie nets, so that
-they become spares. No cell is added, moved or removed, and the fill stays.
+they become spares. No cell is added, moved or removed, and the fill stays. Last, the freed
+register and the spare flop that took it over exchange names, so that the RTL check and the
+constraints find the register by its name.
 ``flow/spare_route.tcl`` routes only the changed nets in a scratch session read from that DEF, in
 which every other signal net is made special with its wires as special wires, so that the router
 takes them as fixed shapes. ``flow/spare_splice.py`` puts the new wires into the patched DEF, and
@@ -55,6 +57,7 @@ freed, 25 changed nets and 2 emptied nets removed, and the held-wire comparison:
    held nets unchanged   59645
    nets rerouted         25 (17 with other pins, 8 new)
    nets removed          2
+   names exchanged       1
 
 The router's scratch session took 12 s and left no violation on the changed nets. The final
 check of the whole layout finds the same 6 markers as release 2.1. In the flow's own timer the
@@ -85,6 +88,47 @@ a NAND2 and a hold buffer.
   can therefore be held only outside the nets whose pins the change moves. The configuration
   lists those nets under ``except``, with that reason, and the check still holds every other net's
   M1 and VIA12 to release 2.1. It also failed ``record``, as a first run without ``--record`` does.
+
+On release 2.1 as built now, a whole sign-off run with the names kept passed every check but
+``rtl``, which found ``u_gather.index_power[0]`` and ``m_index_tdata[102]`` different from the
+RTL and the spare flop without a partner: the check pairs registers by name, and the freed flop,
+its D held low, still had the register's name. Equivalence with the synthesized netlist, which
+pairs the flops by their logic, passed. With the names exchanged, ``signoff run --only frozen,rtl``
+proved all 295 outputs and the registers equal to the RTL (831 of 34,969 points on random cycles,
+as in release 2.1) and found no change on the base layers, but the figure ``cells_moved`` counts
+the two exchanged names, 2 against the goal of 0, and ``frozen.except`` does not reach it. That
+miss is listed in ``signoff/pending``. The whole run of ``make spare-signoff`` with ``--record``
+then gave:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 418 s
+   PASS  rtl          7 of 7 items passed, 1133 s
+   OPEN  goals        3 of 4 items passed, 0 s
+           fail cells_moved: 2 (at most 0) [open: 2, the used spare flop and the freed register, ...]
+   SIGNOFF OPEN orpiment_gob_rehearsal (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table:: Sign-off figures of release 2.1 and of the rehearsal
+   :header-rows: 1
+
+   * - figure
+     - release 2.1
+     - rehearsal
+   * - setup, func SS
+     - +58.5 ps
+     - +58.5 ps
+   * - hold, FF in both modes
+     - +10.7 ps
+     - +10.7 ps
+   * - static drop, worst rail
+     - 1.77%
+     - 1.77%
+   * - cells added, moved (by name), nets rerouted
+     - 
+     - 0, 2, 27
+   * - frozen base layers, ports, pins, pin order, outline, M1 outside the rewired nets
+     - 
+     - 0 changes each
 
 What the rehearsal did not prove
 --------------------------------
