@@ -105,7 +105,9 @@ Sign-off
 minutes. Release 2.1's final DEF, netlist and GDS there equal the third build's byte for byte, and
 releases 1.0, 1.1 and 2.0 equal the release checksums. Every configuration passed, release 2.1's
 with 30 checks and the record written, and every own check passed on its final netlist, the spare
-check among them.
+check among them. ``signoff run signoff/orpiment_gob_spares.toml --release`` in the same clone,
+at commit b8bce34, then passed 31 checks, the record included (22 of 22 figures within 2%), as a
+release with nothing open.
 
 .. list-table:: Sign-off figures of release 2.0 and release 2.1
    :header-rows: 1

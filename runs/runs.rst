@@ -277,6 +277,96 @@ One row for each run that decided something. Timing is in ps: setup at SS in fun
      - 0
      - 55,368 cells, 8,790 um2, 73.1%
      - Compact closure
+   * - release 2.1, first plan, spare groups at their units' flops
+     - 029ce93
+     - final stage
+     - +38.6
+     - 0
+     - +12.1
+     - 0
+     - 6 markers
+     - 55,638 cells, 72.7%
+     - Spare cells
+   * - release 2.1, first plan, groups beside the result and index registers, whole sign-off
+     - 1097205
+     - sign-off, record missing
+     - +45.8
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 55,603 cells, 8,789 um2, 73.1%
+     - Spare cells
+   * - capacity probe on the first plan
+     - layout 1097205, scripts 913a17a
+     - mapping of release 1.1's 134 cells
+     -
+     -
+     -
+     -
+     -
+     - 93 of 134 cells on spares within 25 um
+     - Spare capacity probe
+   * - rehearsal on the first plan, whole sign-off
+     - layout 1097205, scripts 913a17a
+     - sign-off, frozen layer/M1 and record failed
+     - +45.8
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 0 cells added or moved, 17 nets rerouted
+     - Spare ECO rehearsal
+   * - release 2.1, plan sized again
+     - 6c6e690
+     - final stage
+     - +53.4
+     - 0
+     - +12.0
+     - 0
+     - 6 markers
+     - 56,424 cells, 73.1%
+     - Spare cells
+   * - capacity probe on the plan sized again, augmenting step
+     - 780e3ff
+     - mapping of release 1.1's 134 cells
+     -
+     -
+     -
+     -
+     -
+     - 121 of 134 cells on spares within 25 um; 13 of functions no spare has
+     - Spare capacity probe
+   * - release 2.1, make signoff RECORD=1 from a clean clone, four releases
+     - 6c6e690
+     - sign-off, own checks
+     - +58.5
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 56,424 cells, 8,894 um2, 73.6%
+     - Spare cells
+   * - release 2.1, signoff run --release in the same clone
+     - b8bce34
+     - sign-off, record compared
+     - +58.5
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 56,424 cells, 8,894 um2, 73.6%
+     - Spare cells
+   * - rehearsal on release 2.1, names exchanged, whole sign-off with the record
+     - cbfa675
+     - sign-off, open on the goal cells_moved
+     - +58.5
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 0 cells added, 2 moved by name, 27 nets rerouted
+     - Spare ECO rehearsal
 
 Until the record Flow timing against sign-off, and the ECO stage, the router's own timer read
 setup about 50 ps worse than sign-off on the routed layouts, and hold within about 1 ps. Since

@@ -20,7 +20,59 @@ scale from its routed layout (`make doc-compact-picture`).
 
 ![Release 2.0's routed layout](doc/compact.png)
 
+Release 2.1 is release 2.0 built again with 1,207 spare cells for changes in metal alone, marked
+below in its routed layout (`flow/spares_picture.py`, `make doc-spares-picture`).
+
+![Release 2.1's spare cells](doc/spares.png)
+
 ## Status
+
+**Release 2.1**, release 2.0 with spare cells for metal-only changes, is signed off (tag `v2.1`).
+It is release 2.0's function, outline, pins and pin order, laid out again with 1,545 spare cells
+(147.2 um2): 73 clusters of 17 cells on a 15 um grid centred in the core, and four register groups
+of flops, inverters, buffers and NOR2 gates beside the registers of the index beat's power field,
+the scheduler and the APB registers, the last on `pclk` (`doc/specification.rst`, section Spare
+cells). `make signoff RECORD=1` in a clean clone of commit
+6c6e690 rebuilt all four layouts from synthesis in 2 hours 8 minutes and gave **SIGNOFF PASS** for
+`signoff/orpiment_gob.toml` (29 checks), `signoff/orpiment_gob_eco.toml` (30),
+`signoff/orpiment_gob_compact.toml` (30) and `signoff/orpiment_gob_spares.toml` (30, the record
+written). Every own check passed on each final netlist, and the synthesized netlists, final DEFs,
+final netlists and GDS of releases 1.0, 1.1 and 2.0 equalled the release checksums. It wrote
+release 2.1's rows of `runs/signoff.csv`, and the figures of its column below come from it: setup
++58.5 ps at SS, hold +10.7 ps at FF in both modes, skew 25 ps, IR 1.77%, SLVT 20.4%, idle 7.8%,
+gated 96.4%. The frozen check found no change to the ports, pin shapes, pin order or outline
+against release 2.0, and the abstract is byte for byte release 2.0's. `signoff run
+signoff/orpiment_gob_spares.toml --release` in the same clone, at commit b8bce34, then gave
+**SIGNOFF PASS** with 31 checks, the record included (22 of 22 figures within 2%), as a release
+with nothing open.
+
+The spares are added by a step of their own in placement, right after global placement, which
+the flow runs with `VARIANT="compact spares"` in its own copy of the patched tree
+(`build/spares/tree`, whose `build/flow` is `build/spares/flow`): `flow/spares.tcl` and
+`flow/spares_place.tcl`. Gates and tie cells are kept from every repair, and the spare flops hang
+on the ungated trees and are stitched into the scan chains like every other flop. Every other
+stage is shared, and releases 1.0, 1.1 and 2.0 rebuild byte for byte, which `make signoff` checks
+against `doc/release_checksums.rst`. The project's spare check (`scripts/check_spares.py`, `make
+check-spares`) holds the final DEF to the plan: every spare keeps its cell and its tie nets, no
+spare gate output is loaded, every spare flop is on its domain's ungated tree and in a chain of
+one clock, no standard cell is more than 14.4 um from a cluster, and each unit has spares within
+25 um. `make check-spares-case` shows it failing on three bad inputs.
+
+The metal-only ECO flow (`make spare-map`, `spare-gds`, `spare-signoff`) maps a patch's new cells
+onto the nearest free spares of their function within 25 um, rewires them on a copy of release
+2.1's database, moves a used spare flop onto its register's gated clock leaf, and routes only the
+changed nets with every other wire held. It stops on a function that no spare has and on a kind
+with no free spare in reach (`make check-spare-map-cases`). Its rehearsal moves
+`u_gather.index_power[0]` and six gates of its cone onto spares, with no cell added or moved and
+all 59,645 other nets' wires unchanged. Its whole
+sign-off (`make spare-signoff`, `signoff/orpiment_gob_rehearsal.toml`) passed 28 checks, with setup
++58.5 ps and hold +10.7 ps, and is open on one goal: `cells_moved` counts 2, the used spare flop
+and the freed register, which exchange names so that the RTL check finds the register, while the
+base-layer check finds every cell in place (row in `signoff/pending`). M1 is held on every net
+but the 27 that the change rewires, whose pins take new vias. The capacity probe (`make spare-probe`) maps
+release 1.1's 134 cells, taken as new: all 121 of spare functions find a spare within 25 um, and
+the 13 of other functions (AND2, AND3, AND4, OR2, OR3, OA22) would have to be written in spare
+functions first (records Spare cells, Spare ECO rehearsal, Spare capacity probe).
 
 **Release 2.0**, the compact derivative, is signed off (tag `v2.0`). It lays out release 1.1's
 patched tree again at 68% starting utilization: core 168.588 by 125.280 um (1.35:1), die 172.908
@@ -79,16 +131,37 @@ outline is core 202.824 by 135.540 um and die 207.144 by 139.860 um. Every row o
 review (`doc/design_review.rst`) names the test or run that covers it, rows E1 to E7 those of
 release 1.1.
 
-`make views`, `make eco-views` and `make compact-views` build the hand-off views of each release
+`make views`, `make eco-views`, `make compact-views` and `make spares-views` build the hand-off views of each release
 (GDS, LEF abstract, Liberty at SS and FF, netlists, SPEF and the integration constraints). The LEF
 of releases 1.0 and 1.1 is the same and is committed once under `views/`, release 1.0's Liberty
 files beside it and release 1.1's under `views/release-1.1/`. Release 2.0's LEF and Liberty files
-are under `views/release-2.0/`. Sign-off holds every committed view equal to a fresh build.
+are under `views/release-2.0/`, and release 2.1's under `views/release-2.1/` (its LEF is release
+2.0's). Sign-off holds every committed view equal to a fresh build. `doc/release_checksums.rst`
+gives the SHA-256 of each release's synthesized netlist, final DEF, final netlist and GDS.
 `doc/integration.rst` is written for the team that places the block, with sections on what
-releases 1.1 and 2.0 change (for 2.0: the outline, the IQ pins 10.224 um lower, the south pins'
-new places, the drop and the insertion delays).
+releases 1.1, 2.0 and 2.1 change (for 2.0: the outline, the IQ pins 10.224 um lower, the south pins'
+new places, the drop and the insertion delays; for 2.1: the new insertion delays, the spare list
+and how a metal-only change is asked for and delivered).
 
 What stays open or unchecked:
+
+- Release 2.1's metal-only ECO rehearsal is open on its `cells_moved` goal, as above. It moved
+  seven cells; changed ports, several registers at once and a change on `pclk` were not laid out,
+  the changed tie and clock nets are routed again whole, the router's stop on a pin without access
+  is not retried, the mapping weighs distance and not timing, and the two spare buffers ahead of a
+  moved flop's scan input rest on this one rehearsal's hold figures (record Spare ECO rehearsal).
+- A metal-only change holds M1 only outside the nets it rewires: every pin is on M1, and the new
+  vias' M1 enclosures reach past the 18 nm pin bars.
+- Of release 1.1's 134 cells, the 13 of functions that no spare has (AND2, AND3, AND4, OR2, OR3,
+  OA22) must be written in spare functions before the mapping, which takes cells one for one; that
+  they would fit the spares near the scheduler was worked out, not mapped.
+- The spare check counts a unit's cells by their names, which synthesis keeps mostly on registers,
+  so a unit's reach is that of its flops. It reads the plan's counts from
+  `scripts/spare_targets.toml`, which repeats `flow/spares.tcl`, and it holds only unused spares:
+  after a metal-only change the used spares fail it.
+- Spare flops are not kept from repair (the tree builder stops on a kept flop); the spare check
+  shows they kept their cells. The 153 spare flops on ungated trees raise the idle share to 7.8%
+  (release 2.0: 6.3%) and lower the gated share to 96.4%, and the `pclk` tree is 19 ps later.
 
 - The mutant check passes (28 of 30 and 19 of 20), but three mutants survive: two in the column
   stage's saturation arithmetic (bit 33 of a difference stuck at 0 in the saturation test, bit 10
@@ -128,10 +201,11 @@ What stays open or unchecked:
   outputs' hold at SS the most), and none better.
 - Of the three outline trials only the chosen one (1.35:1) was signed off. The trials at 1.2:1 and
   1.5:1 were judged by the flow's own timer and router (record Compact outline trials).
-- The floorplan check judges the aspect at the two decimals it prints, so a core of up to about
-  1.505:1 passes the 1.5:1 cap. Its settings items read only `set NAME VALUE` lines of the
-  settings files, it counts pairs of macros but not that there are two of them, and its pins item
-  would pass a layout with no pins.
+- The floorplan check's bad inputs for the macro pairs, the pins and the settings are cut from
+  the layout's own DEF, so `make check-floorplan-case` needs a built layout (CI has the clock
+  tree stage's). Its expected lines name the 513 ports and the ring macros' instances, its pins
+  item reads the top module's port list only in the RTL's present style (another style fails),
+  and it runs the settings files, so a settings file that called a layout command would stop it.
 - LANES = 8 is not signed off. Its top-level testbench runs (`make check-lanes8`) pass all but
   the workload run, which at half the lanes runs past its time limit, since the rate halves.
 - The locked limits plan 104,000 cells, twice the statement of work's estimate of about 52,000
@@ -143,31 +217,35 @@ Figures come from `make signoff RECORD=1` of commit 0681a87 in a clean clone, wh
 releases, recorded in `runs/signoff.csv`, and the project's own checks ran on both final netlists.
 Release 1.0's figures equal those of its release run on the layout of commit 0a5336b. Release
 2.0's column comes from `make signoff RECORD=1` of commit 9796f63 in a clean clone, which rebuilt
-all three layouts and ran the own checks on each.
+all three layouts and ran the own checks on each. Release 2.1's column comes from `make signoff
+RECORD=1` of commit 6c6e690 in a clean clone, which rebuilt all four layouts and ran the own checks
+on each, and its last two rows from `make spare-probe` and `make spare-signoff` on that layout.
 
-| target | specification | release 1.0 | release 1.1 | release 2.0 | source |
-|---|---|---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 941 ps | +53.3 ps (func), +1,579 ps (shift at 10 ns) | the same | +56.4 ps (func), +1,505 ps (shift) | sign-off slack |
-| hold at SS, TT and FF, 8 ps uncertainty | met | +29.3 / +19.6 / +10.5 ps in both modes | +29.3 / +19.6 / +10.4 ps | +27.8 / +17.4 / +10.7 ps in both modes (goal at FF: at least +10) | sign-off slack |
-| APB clock, asynchronous | 100 MHz | met in both modes; every crossing has its scheme | the same | the same | sign-off slack, crossings |
-| modes | functional and scan shift at 100 MHz | both timed at SS, TT and FF | the same | the same | sign-off corners |
-| west, east and south port budgets | 380 ps, 420 ps, 4 ns | in the SDC from the mean clock arrival; port skew 11 ps (func), 16 ps (shift) | port skew 13 ps (func), 16 ps (shift) | port skew 10 ps (func), 16 ps (shift) | sign-off sdc, clocks |
-| clock tree | built, sharp edges | latency 210 ps mean at SS, skew 28 ps, slew 28 ps; balanced after the macros, chains stitched along its leaves | the same; new flops on their registers' leaves | latency 215 ps mean at SS, skew 31 ps, slew 33 ps | sign-off clocks |
-| outline | about 1.5:1, 52% starting utilization | core 202.824 x 135.540 um (1.50:1), 52.0% at the floorplan, 56.4% routed; die 28,971 um2 against the goal of 28,972 | the same outline, 56.4% routed | core 168.588 x 125.280 um (1.35:1), 67.8% at the floorplan, 73.1% routed; die 22,409 um2 against the goal of 22,500 | floorplan report, sign-off placement |
-| signal layers | M1 to M7, one M7 track in three kept free | met; 3,169 M7 positions, every third reserved | the same | met; 2,634 M7 positions, every third reserved | `make check-floorplan`, sign-off routing |
-| power grid | M8 and M9 | M9 straps are the supply pins; M8/M9 mesh over M7 straps, M2 rails, bank grids | the same | the same grid; 34 M9 straps of each net | `flow/pdn.tcl` |
-| static IR drop | at most 3% per rail | 1.72% (12.0 mV) on VSS, 1.48% on VDD, estimate | the same | 1.81% (12.7 mV) on VSS, 1.43% on VDD, estimate | sign-off ir |
-| SLVT share | at most 25% of cells | 23.5% (13,103 of 55,864) | 23.4% | 23.0% (12,724 of 55,368) | `make check-vt` |
-| idle power | at most 14% of full load (TT) | 6.1% (1.77 of 28.98 mW of standard cells) | 6.1% | 6.3% (1.79 of 28.57 mW) | `make check-power` |
-| a third of groups enabled | at most 45% of full load | 40.9% (11.86 mW) | 40.9% | 41.0% (11.72 mW) | `make check-power` |
-| clock gating | at least 92% of flops | 97.8% (10,872 of 11,121) | 97.8% | 97.8% (10,916 of 11,165) | `make check-gating` |
-| full scan | every flop but the synchronizers' | 11,105 scan flops in 16 chains, all shifted | 11,149, all shifted | 11,149, all shifted | `make check-scan-shift` |
-| throughput | at least 66.0 subcarriers/us | 66.42 | 66.42 | 66.42 | testbench workload run |
-| size | about 52,000 cells | 44,585 logic cells after synthesis; 55,864 placed, with 3,586 hold buffers | 44,615 after synthesis of the patched RTL; 55,998 placed | 44,615 after synthesis; 55,368 placed, with 3,865 hold buffers | sign-off size, placement |
-| DRC, LVS, routing | clean | 0 DRC violations, LVS pass, 0 router violations | the same | the same | sign-off drc, lvs, routing |
-| hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | `make views`; LEF and Liberty committed and rebuilt equal; models never read better than the block | `make eco-views`; the same LEF, Liberty with the new bits' arcs | `make compact-views`; LEF and Liberty in `views/release-2.0/`, rebuilt equal; models never read better than the block | sign-off rebuilt, `make check-view-timing`, `check-view-lef` |
-| function | testbench, coverage, mutants | 10 runs pass on RTL and netlists; 100% lines, 99.6% branches; mutants 93% and 95% | 11 runs, rank_power added; the same coverage and mutant scores | the same runs, coverage and mutant scores as release 1.1 | sign-off bench, gatesim, coverage, mutants |
-| ECO (release 1.1) | no start cell moved, fewer than 300 cells added, setup and hold as release 1.0 | | 0 moved, 134 added, 238 nets rerouted (limit 242) |  | sign-off frozen, goals |
+| target | specification | release 1.0 | release 1.1 | release 2.0 | release 2.1 | source |
+|---|---|---|---|---|---|---|
+| core clock, setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 941 ps | +53.3 ps (func), +1,579 ps (shift at 10 ns) | the same | +56.4 ps (func), +1,505 ps (shift) | +58.5 ps (func), +1,480 ps (shift) | sign-off slack |
+| hold at SS, TT and FF, 8 ps uncertainty | met | +29.3 / +19.6 / +10.5 ps in both modes | +29.3 / +19.6 / +10.4 ps | +27.8 / +17.4 / +10.7 ps in both modes (goal at FF: at least +10) | +31.1 / +18.1 / +10.7 ps in both modes (goal at FF: at least +10) | sign-off slack |
+| APB clock, asynchronous | 100 MHz | met in both modes; every crossing has its scheme | the same | the same | the same | sign-off slack, crossings |
+| modes | functional and scan shift at 100 MHz | both timed at SS, TT and FF | the same | the same | the same | sign-off corners |
+| west, east and south port budgets | 380 ps, 420 ps, 4 ns | in the SDC from the mean clock arrival; port skew 11 ps (func), 16 ps (shift) | port skew 13 ps (func), 16 ps (shift) | port skew 10 ps (func), 16 ps (shift) | port skew 9 ps (func), 12 ps (shift) | sign-off sdc, clocks |
+| clock tree | built, sharp edges | latency 210 ps mean at SS, skew 28 ps, slew 28 ps; balanced after the macros, chains stitched along its leaves | the same; new flops on their registers' leaves | latency 215 ps mean at SS, skew 31 ps, slew 33 ps | latency 203 ps mean at SS, skew 25 ps; spare flops on the ungated trees | sign-off clocks |
+| outline | about 1.5:1, 52% starting utilization | core 202.824 x 135.540 um (1.50:1), 52.0% at the floorplan, 56.4% routed; die 28,971 um2 against the goal of 28,972 | the same outline, 56.4% routed | core 168.588 x 125.280 um (1.35:1), 67.8% at the floorplan, 73.1% routed; die 22,409 um2 against the goal of 22,500 | release 2.0's outline; 67.1% at the floorplan, 73.6% routed; die 22,409 um2 | floorplan report, sign-off placement |
+| signal layers | M1 to M7, one M7 track in three kept free | met; 3,169 M7 positions, every third reserved | the same | met; 2,634 M7 positions, every third reserved | the same as release 2.0 | `make check-floorplan`, sign-off routing |
+| power grid | M8 and M9 | M9 straps are the supply pins; M8/M9 mesh over M7 straps, M2 rails, bank grids | the same | the same grid; 34 M9 straps of each net | release 2.0's grid | `flow/pdn.tcl` |
+| static IR drop | at most 3% per rail | 1.72% (12.0 mV) on VSS, 1.48% on VDD, estimate | the same | 1.81% (12.7 mV) on VSS, 1.43% on VDD, estimate | 1.77% (12.4 mV) on VSS, 1.43% on VDD, estimate | sign-off ir |
+| SLVT share | at most 25% of cells | 23.5% (13,103 of 55,864) | 23.4% | 23.0% (12,724 of 55,368) | 20.4% (11,522 of 56,424) | `make check-vt` |
+| idle power | at most 14% of full load (TT) | 6.1% (1.77 of 28.98 mW of standard cells) | 6.1% | 6.3% (1.79 of 28.57 mW) | 7.8% (2.25 of 28.81 mW) | `make check-power` |
+| a third of groups enabled | at most 45% of full load | 40.9% (11.86 mW) | 40.9% | 41.0% (11.72 mW) | 42.0% (12.10 mW) | `make check-power` |
+| clock gating | at least 92% of flops | 97.8% (10,872 of 11,121) | 97.8% | 97.8% (10,916 of 11,165) | 96.4% (10,916 of 11,318; 153 spare flops ungated) | `make check-gating` |
+| full scan | every flop but the synchronizers' | 11,105 scan flops in 16 chains, all shifted | 11,149, all shifted | 11,149, all shifted | 11,302, all shifted, 153 spare flops among them | `make check-scan-shift` |
+| throughput | at least 66.0 subcarriers/us | 66.42 | 66.42 | 66.42 | 66.42 | testbench workload run |
+| size | about 52,000 cells | 44,585 logic cells after synthesis; 55,864 placed, with 3,586 hold buffers | 44,615 after synthesis of the patched RTL; 55,998 placed | 44,615 after synthesis; 55,368 placed, with 3,865 hold buffers | 44,615 after synthesis; 56,424 placed, with 1,545 spares and 2,850 hold buffers | sign-off size, placement |
+| DRC, LVS, routing | clean | 0 DRC violations, LVS pass, 0 router violations | the same | the same | the same | sign-off drc, lvs, routing |
+| hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | `make views`; LEF and Liberty committed and rebuilt equal; models never read better than the block | `make eco-views`; the same LEF, Liberty with the new bits' arcs | `make compact-views`; LEF and Liberty in `views/release-2.0/`, rebuilt equal; models never read better than the block | `make spares-views`; release 2.0's LEF byte for byte, Liberty in `views/release-2.1/`, rebuilt equal; models never read better than the block | sign-off rebuilt, `make check-view-timing`, `check-view-lef` |
+| function | testbench, coverage, mutants | 10 runs pass on RTL and netlists; 100% lines, 99.6% branches; mutants 93% and 95% | 11 runs, rank_power added; the same coverage and mutant scores | the same runs, coverage and mutant scores as release 1.1 | the same as release 2.0 | sign-off bench, gatesim, coverage, mutants |
+| ECO (release 1.1) | no start cell moved, fewer than 300 cells added, setup and hold as release 1.0 | | 0 moved, 134 added, 238 nets rerouted (limit 242) |  |  | sign-off frozen, goals |
+| spare cells (release 2.1) | spares for metal-only changes, held to their plan | | | | 1,545 in 73 clusters and 4 groups, all tied and unloaded, no cell more than 14.4 um from a cluster; 121 of release 1.1's 134 cells map within 25 um, 13 have no spare function | `make check-spares`, `make spare-probe` |
+| metal-only ECO rehearsal (release 2.1) | no cell added or moved, every other wire held | | | | 0 added, none moved in place (2 names exchanged), 27 nets rerouted, all 59,645 other nets unchanged; sign-off open on `cells_moved` | `make spare-signoff`, held-wire comparison |
 
 ## Building and testing
 
@@ -185,16 +263,20 @@ and holds the design with its stitched chains to the floorplan targets (`make ch
 and `make check-floorplan-case`, which must fail on a pin placed on the wrong edge). Last it makes
 release 1.1's patched tree (`make eco-tree`), runs the same sign-off groups on it with
 `signoff/orpiment_gob_eco.toml`, and runs its testbench on four bad patches, each of which must
-fail (`make check-eco-bench-cases`). For release 2.0 it runs the derivative's flow through the
-clock tree (`make compact-cts`), `signoff run --early` on its placed DEF with
-`signoff/orpiment_gob_compact.toml`, and the floorplan check on it with the derivative's outline
-targets and both bad inputs (`make compact-floorplan-check`). CI builds no layout to the end.
+fail (`make check-eco-bench-cases`). For releases 2.0 and 2.1 it runs release 2.1's flow through
+the clock tree (`make spares-cts`), whose floorplan, macro, pin and grid steps are release 2.0's and
+whose placement adds the spare step, then `signoff run --early` on its placed DEF with
+`signoff/orpiment_gob_spares.toml`, the floorplan check with the derivative's outline targets and
+every bad input (`make spares-floorplan-check`), and the spare check on the stitched design with
+its three bad inputs (`make spares-check-ci`), and the metal-only ECO's mapping on its two stop
+cases (`make check-spare-map-cases`). Release 2.0's own placement, without spares, is left to
+`make signoff`. CI builds no layout to the end.
 
 | target | what it does |
 |---|---|
 | `make synth`, `place`, `cts`, `route`, `eco`, `final`, `gds` | the flow, one database per stage under `build/flow/` |
 | `make picture`, `picture-final`, `doc-picture`, `doc-units-picture` | pictures of the placed and the routed layout, and of the placed units in colour |
-| `make signoff` | the three releases to GDS, their hand-off views, the whole sign-off run of each and the own checks on each final netlist (`RECORD=1` renews `runs/signoff.csv`) |
+| `make signoff` | the four releases to GDS, their hand-off views, the comparison with the released checksums, the whole sign-off run of each and the own checks on each final netlist (`RECORD=1` renews `runs/signoff.csv`) |
 | `make eco-tree`, `eco-synth`, `eco-patch`, `eco-layout`, `eco-gds` | release 1.1: the patched tree, synthesis of its RTL, the patch, the layout ECO on release 1.0's final database, and the flow's ECO and final stages, under `build/eco/` |
 | `make eco-views`, `eco-copy-views`, `eco-own-checks` | release 1.1's views (built in the patched tree), the copy of its Liberty into `views/release-1.1/`, and the own checks on its final netlist |
 | `make views`, `copy-views` | the hand-off views under `build/flow/views/`, and the copy of the LEF and Liberty into `views/` |
@@ -208,6 +290,14 @@ targets and both bad inputs (`make compact-floorplan-check`). CI builds no layou
 | `make compact-tree`, `compact-place`, `compact-cts`, `compact-gds` | release 2.0: its copy of the patched tree and the derivative's flow to placement, the clock tree or GDS, under `build/compact/` |
 | `make compact-views`, `compact-copy-views`, `compact-own-checks`, `compact-floorplan-check` | release 2.0's views, the copy of its LEF and Liberty into `views/release-2.0/`, the own checks on its final netlist, and its floorplan check with both bad inputs |
 | `make doc-compact-picture` | the picture of release 2.0's routed layout |
+| `make spares-tree`, `spares-place`, `spares-cts`, `spares-gds` | release 2.1: its copy of the patched tree and the flow with the spare step to placement, the clock tree or GDS, under `build/spares/` |
+| `make spares-views`, `spares-copy-views`, `spares-own-checks`, `spares-floorplan-check` | release 2.1's views, the copy of its LEF and Liberty into `views/release-2.1/`, the own checks on its final netlist (the spare check among them), and its floorplan check |
+| `make check-spares`, `check-spares-case` | the spare check on a DEF of release 2.1 (`SPARE_DEF`, in its tree) and on its three bad inputs |
+| `make doc-spares-picture` | the picture of release 2.1's spare cells |
+| `make spare-patch`, `spare-map`, `spare-layout`, `spare-final`, `spare-gds`, `spare-signoff` | the metal-only ECO flow on release 2.1 and its rehearsal, under `build/spares_eco/`: the patch, the mapping onto spares, the rewiring with every other wire held and its comparison, the netlist and parasitics, the GDS and the rehearsal's sign-off |
+| `make spare-probe` | the mapping of release 1.1's patch onto release 2.1's spares |
+| `make check-spare-map-cases`, `check-spare-layout-case`, `check-spare-held-case` | the mapping's two stops (no spare in reach, no spare function), the layout step's stop on a spare that is not free, and the held-wire comparison on a moved wire and a moved cell |
+| `make release-checksums`, `check-release-checksums` | the SHA-256 of each release's synthesized netlist, final DEF, final netlist and GDS into `doc/release_checksums.rst`, and the comparison of a rebuild with them |
 | `make path-groups PATH_STAGE=global_route` | the worst paths by group of a stage's database, as the run records give them |
 
 `build/` is best made a link to a folder outside the checkout. A stage reruns when the content of
@@ -224,10 +314,10 @@ its inputs changes.
 | `tests/` | unit benches, the model's self-test, the scan, four-state and power wrappers, and `cases/` with the project's own test inputs |
 | `sim/` | simulation models of the kit cells and macros instantiated in the RTL, for the project's own simulations |
 | `constraints/` | SDC by clock and interface, modes `func` and `shift` |
-| `flow/` | the layout stages, in OpenROAD commands, and release 2.0's settings and floorplan, macro and pin steps (`compact*.tcl`) |
-| `scripts/` | the project's own checks, and the floorplan check's outline targets of each layout (`floorplan_targets/`) |
+| `flow/` | the layout stages, in OpenROAD commands, release 2.0's settings and floorplan, macro and pin steps (`compact*.tcl`), release 2.1's spare settings and step (`spares*.tcl`), and the metal-only ECO flow (`spare_*`) |
+| `scripts/` | the project's own checks, the floorplan check's outline targets of each layout (`floorplan_targets/`) and the spare plan's counts (`spare_targets.toml`) |
 | `tools/` | everything that names the tools or holds their options |
-| `signoff/` | the sign-off configurations of the three releases and their shared part, the locked limits and the pending list |
-| `doc/` | specification, interface, design review, integration notes |
-| `views/` | the committed LEF abstract and Liberty models, made by `make views copy-views`, release 1.1's Liberty models in `views/release-1.1/` (`make eco-copy-views`), and release 2.0's LEF and Liberty models in `views/release-2.0/` (`make compact-copy-views`) |
+| `signoff/` | the sign-off configurations of the four releases and of the metal-only ECO rehearsal, their shared part, the locked limits and the pending list |
+| `doc/` | specification, interface, design review, integration notes, release checksums |
+| `views/` | the committed LEF abstract and Liberty models, made by `make views copy-views`, release 1.1's Liberty models in `views/release-1.1/` (`make eco-copy-views`), release 2.0's LEF and Liberty models in `views/release-2.0/` (`make compact-copy-views`), and release 2.1's in `views/release-2.1/` (`make spares-copy-views`) |
 | `runs/` | the run table, the run records and the recorded sign-off figures |
