@@ -20,7 +20,7 @@ scale from its routed layout (`make doc-compact-picture`).
 
 ![Release 2.0's routed layout](doc/compact.png)
 
-Release 2.1 is release 2.0 built again with 1,207 spare cells for changes in metal alone, marked
+Release 2.1 is release 2.0 built again with 1,545 spare cells for changes in metal alone, marked
 below in its routed layout (`flow/spares_picture.py`, `make doc-spares-picture`).
 
 ![Release 2.1's spare cells](doc/spares.png)
@@ -44,7 +44,8 @@ gated 96.4%. The frozen check found no change to the ports, pin shapes, pin orde
 against release 2.0, and the abstract is byte for byte release 2.0's. `signoff run
 signoff/orpiment_gob_spares.toml --release` in the same clone, at commit b8bce34, then gave
 **SIGNOFF PASS** with 31 checks, the record included (22 of 22 figures within 2%), as a release
-with nothing open.
+with nothing open. CI (`.ci/run`, 14 steps) passed on a clean clone of commit b8bce34 in 22
+minutes, with the release run beside it.
 
 The spares are added by a step of their own in placement, right after global placement, which
 the flow runs with `VARIANT="compact spares"` in its own copy of the patched tree
@@ -63,8 +64,8 @@ onto the nearest free spares of their function within 25 um, rewires them on a c
 2.1's database, moves a used spare flop onto its register's gated clock leaf, and routes only the
 changed nets with every other wire held. It stops on a function that no spare has and on a kind
 with no free spare in reach (`make check-spare-map-cases`). Its rehearsal moves
-`u_gather.index_power[0]` and six gates of its cone onto spares, with no cell added or moved and
-all 59,645 other nets' wires unchanged. Its whole
+`u_gather.index_power[0]` and six gates of its cone onto spares, with no cell added, none moved
+from its place and all 59,645 other nets' wires unchanged. Its whole
 sign-off (`make spare-signoff`, `signoff/orpiment_gob_rehearsal.toml`) passed 28 checks, with setup
 +58.5 ps and hold +10.7 ps, and is open on one goal: `cells_moved` counts 2, the used spare flop
 and the freed register, which exchange names so that the RTL check finds the register, while the
