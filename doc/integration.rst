@@ -714,15 +714,20 @@ integration constraints replace release 2.0's, because the layout was built agai
      - 37.7, 44.6 ps, 41.9 ps
    * - Drop inside the block, worst rail
      - 1.81% on VSS
-     - 1.78% (12.4 mV) on VSS, at a bank's clock buffer; 1.43% on VDD
+     - 1.77% (12.4 mV) on VSS, at a bank's clock buffer; 1.43% on VDD
    * - Hold at FF left to the top level
      - +10.7 ps
-     - +11.5 ps
+     - +10.7 ps
 
 The registers of the FFT and the packer that talk to the block should be clocked about 178 ps (SS)
 after the edge reaches ``clk``, 8 ps earlier than for release 2.0. The ``pclk`` tree is 19 ps
 later than release 2.0's at SS, since it now also clocks the eight ``pclk`` spare flops, which
 the 4 ns APB port budgets absorb.
+
+Release 2.1's figures come from ``make signoff RECORD=1`` of commit 6c6e690 in a clean clone, and
+the insertion delays from the models that ``make spares-views`` wrote there, which equal those in
+``views/release-2.1/``. That target builds the GDS, netlists, SPEF and integration constraints into
+``build/spares/flow/views``. Its sign-off configuration is ``signoff/orpiment_gob_spares.toml``.
 
 Spare cells
 -----------
