@@ -662,6 +662,32 @@ check-spare-held-case:
 		|| { echo "FAIL check-spare-held-case: the moved cell was not found"; exit 1; }
 	@echo "PASS check-spare-held-case: the check fails on the shifted wire and on the moved cell, as it must"
 
+# Release 2.2
+# A metal-only change on release 2.1 that numbers the index beats. Its RTL,
+# model and testbench are release 1.1's patched tree with the patches in
+# eco/seq on top, applied to a copy. In the copy, build/flow is
+# build/seq/flow, which holds the new tree's synthesis (the equivalence
+# reference) and the layout that the metal-only ECO makes from release
+# 2.1's, so the own checks and views of the copy judge release 2.2.
+SEQ_DIR := build/seq
+SEQ_TREE := $(SEQ_DIR)/tree
+SEQ_FLOW := $(SEQ_DIR)/flow
+SEQ_PATCHES := $(sort $(wildcard eco/seq/*.patch))
+SEQ_MAKE = $(MAKE) -C $(SEQ_TREE) VARIANT="compact spares"
+
+.PHONY: seq-tree seq-synth
+seq-tree:
+	@$(MAKE) --no-print-directory eco-tree ECO_DIR=$(SEQ_DIR)
+	@for patch in $(SEQ_PATCHES); do \
+		patch -s -p1 -d $(SEQ_TREE) < $$patch || { echo "FAIL: $$patch does not apply"; exit 1; }; \
+	done
+	@python3 flow/eco_design.py $(SEQ_TREE)/design.json $(SEQ_TREE) > $(SEQ_DIR)/design.json
+	@echo "$(SEQ_TREE): release 1.1's tree with the $(words $(SEQ_PATCHES)) patches of release 2.2"
+
+# The whole new tree, synthesized as release 1.1's was
+seq-synth: seq-tree
+	$(SEQ_MAKE) synth
+
 # Release checksums
 # The sums of every release's files are committed in the release notes.
 # make signoff compares the rebuilt releases with them.

@@ -260,7 +260,8 @@ where a symbol ends on a group that sends no beams (see Empty index beats).
      - Rank-0 power, bits [21:0] of the accumulated power of the beam at rank 0, and 0 in an
        empty beat. Added in release 1.1 (see Rank-0 power), and 0 in release 1.0.
    * - [127:124]
-     - 0
+     - Sequence number, a count modulo 16 of the index beats formed since the last core reset.
+       Added in release 2.2 (see Sequence number), and 0 in releases 1.0 to 2.1.
 
 ``m_index_tlast`` is 1 on the beat of the group that ends its symbol. The stream carries at most
 one beat every two cycles.
@@ -289,6 +290,69 @@ each subcarrier adds close to 65,536, and the field reads about 3,100,000, with 
 In release 1.0 bits [127:102] are 0. Release 1.1 changes nothing else: the ports, the registers,
 the other bits of both streams, the ordering rules and the cycle of every beat stay as they were.
 A core reset drops the field together with the rest of the group.
+
+Sequence number
+---------------
+
+Release 2.2 numbers the index beats, so that the fronthaul packer can tell a lost or repeated
+index beat. The first index beat formed after a core reset carries 0 in bits [127:124], the next
+one 1, and so on. After 15 the count goes on at 0. Empty index beats are counted like any other,
+since each of them is a beat of the stream. A beat is formed when the gather takes its group's
+selection from the sorter, or its empty beat, and it keeps its number while it waits for
+``m_index_tready``. The stream sends every beat that is formed, in order, so from one core reset
+to the next the sink sees 0, 1, 2 and so on without a gap or a repeat.
+
+A core reset drops a beat that is waiting, and its number with it, and the first beat formed
+after the reset carries 0 again. A register-block reset, the configuration and the beam stream
+have no effect on the count.
+
+The example below is the start of a stream after a core reset. Groups 1 and 4 are disabled and
+group 4 ends the symbol, so its beat is empty. The sink holds ``m_index_tready`` low for a while
+at the beat of group 2, which keeps its number, and the count wraps at the 17th beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beat after the reset
+     - Group
+     - Empty
+     - ``m_index_tready`` at the beat
+     - Bits [127:124]
+   * - 1st
+     - 0
+     - 0
+     - 1
+     - 0
+   * - 2nd
+     - 2
+     - 0
+     - 0 for 40 cycles, then 1
+     - 1
+   * - 3rd
+     - 3
+     - 0
+     - 1
+     - 2
+   * - 4th
+     - 4
+     - 1
+     - 1
+     - 3
+   * - 16th
+     - any
+     - either
+     - 1
+     - 15
+   * - 17th
+     - any
+     - either
+     - 1
+     - 0
+
+At the chip top nothing changes but these four outputs: the block keeps its pins, their places
+and the cycle of every beat. Bits [127:124] now toggle, with timing arcs from ``clk`` under the
+same 420 ps output budget as the other bits of the stream (see Port timing). Releases 1.0 to 2.1
+tie them to 0.
 
 
 Beam stream
