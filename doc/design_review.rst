@@ -12,7 +12,8 @@ one (S2) needed a change. Rows E1 to E3 are the review findings of release 1.1, 
 puts the rank-0 power into bits [123:102] of the index beat, and rows E4 to E7 are the cases of
 that field which release 1.1's testbench must see. Rows C1 to C5 are the review findings of
 release 2.0, the compact derivative of release 1.1, and rows P1 to P4 those of release 2.1, which
-adds spare cells for metal-only changes. Testbench runs are given by their names as
+adds spare cells for metal-only changes. The second table holds the review findings of release
+2.2, the first metal-only change on release 2.1, which have rows S1 to S3 of their own. Testbench runs are given by their names as
 ``+test=NAME`` runs of the top-level testbench, and flow runs by the titles of their run records.
 
 .. list-table::
@@ -398,3 +399,46 @@ adds spare cells for metal-only changes. Testbench runs are given by their names
 The plan's review found nothing against the pin counts, the macro data, the accumulator's six-cycle
 limit, the room for hold buffers in the pin channels, or the power-ratio and gating targets. It
 judged the 3% IR drop reachable with a fairly dense M9 pitch if the rails are on M1 alone.
+
+Release 2.2
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - The register loads all ones in reset, so its logic reads the gather's reset. In release
+       2.1's netlist that net comes from the reset synchronizer's test bypass (an AO22 on
+       ``test_mode``, ``rst_n`` and the second stage), so a patch traced back from the new
+       register stops at the input port ``test_mode``, and one cut at the AO22's output would
+       aim the new gates at the reset root, far from the gather's spares.
+     - serious
+     - The patch's inputs are existing nets of release 2.1. The reset is the gather's local copy
+       of the core reset, the net that also opens ``u_gather.u_index_gate``, found by a query on
+       the layout and taken as a boundary like a register output.
+     - The patch step's report, which names its boundary nets, and the mapping's distances (run
+       record Sequence number in metal)
+   * - S2
+     - In the racing-configuration runs the testbench runs two models, and one can form one beat
+       of a symbol where the other forms two. Joining them copied only the queues, so the
+       surviving model's beat count was one off against a correct design and the next index
+       beat failed the compare.
+     - serious
+     - The beat count is carried with the queues when the models are joined.
+     - ``+test=config`` and ``+test=resets`` of release 2.2's testbench, and the bad patch in
+       which the number moves while a beat waits, which must fail
+   * - S3
+     - With the spare scan flop SDFHx1 as the only flop allowed, synthesis ties its SE through a
+       TIELO, so the patch carries SE and SI pins and a tie cell, and the mapping stops on all
+       four flops (pins that the spare kind lacks) and on the tie cell (no spare kind).
+     - serious
+     - The patch logic is synthesized with DFFHQNx1, the spare flop's plain twin, which the
+       mapping takes for the scan flop kind, and with no tie cells.
+     - The patch's cells by kind (run record Sequence number in metal), and the capacity probe
+       mapping release 1.1's patch in full

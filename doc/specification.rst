@@ -603,8 +603,9 @@ register. For an empty beat it loads zeros in place of the ranks and the power, 
 result register may still hold the previous group's values. The beat goes to the port straight
 from these flops. From bit 127 down, release 1.1 sends 4 zero bits, the power (22 bits), the
 empty flag, the group number (5 bits) and the ranks (96 bits). Release 1.0 sends 26 zero bits in
-place of the first two fields. The document Orpiment-GOB interface, section Index stream, gives
-the bits, and its section Rank-0 power describes the field.
+place of the first two fields, and release 2.2 sends the beat's sequence number in place of the
+4 zero bits (see Sequence number). The document Orpiment-GOB interface, section Index stream,
+gives the bits, and its sections Rank-0 power and Sequence number describe the fields.
 
 
 Ring
@@ -1464,6 +1465,52 @@ Their leakage is 0.65 uW at TT by the library's tables, 0.5% of the standard cel
 release 2.1's power check. In the idle run the 402 flops on ungated trees, 153 of them spares, keep
 toggling their clock pins, so the idle share rose from 6.3% to 7.8% of full load, against the
 limit of 14%.
+
+Sequence number
+===============
+
+Release 2.2 numbers the index beats in bits [127:124], so that the fronthaul packer can tell a lost
+or repeated beat (the document Orpiment-GOB interface, section Sequence number). It is the first
+change made to release 2.1 in metal alone: its cells are release 2.1's spares, and every base
+layer, the fill, the supply grid, the pins and the outline stay as they are.
+
+The count
+---------
+
+The number is a 4-bit register in the gather (``u_gather.u_index_sequence``) on the index
+register's gated clock, ``u_gather.u_index_gate``. That gate opens in the cycle in which a beat is
+formed (``index_head_pop``, a selection taken or an empty beat formed) and in every reset cycle.
+The register loads all ones in reset and its own value plus one at every other edge of its clock,
+so it steps exactly once for each beat formed, wraps at 16, and always holds the number of the beat
+in the index register. The first beat after a reset finds all ones and takes 0. Nothing is formed
+while a beat waits for ``m_index_tready``, so the number holds with the rest of the beat. The bits
+go to the port straight from the register, as the other fields do.
+
+The register is a module of its own (``gob_index_sequence``), so that its logic can be synthesized
+alone onto the spare cells' functions. It reads only the gather's reset and its own value.
+
+The change in metal
+-------------------
+
+The new tree (release 1.1's patched tree with the patches in ``eco/seq``) is synthesized whole,
+which gives the reference netlist for equivalence. The register's own logic is then synthesized a
+second time with only the spare functions allowed (INVx1, BUFx2, NAND2xp5, NOR2xp33, AOI22xp5,
+OAI22xp5, XOR2xp5, AO22x1, and DFFHQNx1, the plain twin of the spare SDFHx1) and without tie
+cells, since constants come from the spares' tie nets. Its inputs are nets of release 2.1. The
+reset is the gather's local copy of the core reset, the net that also opens
+``u_gather.u_index_gate``, taken as it stands, so the patch never reaches back into the reset
+synchronizer and its test bypass, and its gates stay beside the gather.
+
+Each new cell then takes the nearest free spare of its function within 25 um (see Spare cells).
+The four flops come from the gather's register group, and their CLK pins move from the ungated tree
+onto leaves of ``u_gather.u_index_gate``. Two spare buffers go ahead of a moved flop's scan input
+unless its scan predecessor moved onto the same gate. The port buffers of ``m_index_tdata[127:124]``
+leave their tie-low net for the new drivers, so the ports keep their pins and gain timing arcs from
+``clk`` under the east edge's 420 ps output budget. Before any wire is drawn, the flow's timer
+checks setup and hold on every changed path at SS and FF in both modes, and a hold miss would be
+mended with spare buffers in metal. Only the changed nets are then routed, with every other wire
+held. The run record Sequence number in metal gives the cells, the distances and the timing.
+
 
 Verification
 ============
