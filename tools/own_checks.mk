@@ -238,31 +238,30 @@ eco_bench_sim = ( cd $(1) && arguments=$$(python3 -c 'import json; design = json
 	+ ["sim/%s.v" % macro for macro in design["macros"]] + design["files"] + design["bench"]["files"]))') \
 	&& timeout -k 10 $(ECO_BENCH_TIMEOUT) $(SIM) $$arguments $(2) ) > $(3) 2>&1
 
-.PHONY: check-eco-bench-cases
-check-eco-bench-cases:
-	@test -f $(ECO_BENCH_TREE)/design.json \
-		|| { echo "FAIL check-eco-bench-cases: $(ECO_BENCH_TREE) is missing, the ECO tree must be made first (make eco-tree)"; exit 1; }
-	@rm -rf $(ECO_BENCH_DIR) && mkdir -p $(ECO_BENCH_DIR)
-
-	@rsync -a --exclude=/build $(ECO_BENCH_TREE)/ $(ECO_BENCH_DIR)/unpatched/
+# Arguments: target, prefix of the tree, folder, cases, runs and expected
+# lines (ECO_BENCH or SEQ_BENCH), and how the tree is made.
+define bench_cases
+	@test -f $($(2)_TREE)/design.json \
+		|| { echo "FAIL $(1): $($(2)_TREE) is missing, $(3)"; exit 1; }
+	@rm -rf $($(2)_DIR) && mkdir -p $($(2)_DIR)
+	@rsync -a --exclude=/build $($(2)_TREE)/ $($(2)_DIR)/unpatched/
 	@failed=0; \
-	for run in $(ECO_BENCH_RUNS); do \
+	for run in $($(2)_RUNS); do \
 		plusargs=$$(echo $$run | tr , ' '); \
-		log=$(ECO_BENCH_DIR)/unpatched_$$(echo $$run | tr -d '+=' | tr , _).log; \
-		if $(call eco_bench_sim,$(ECO_BENCH_DIR)/unpatched,$$plusargs,$$log) && grep -q '^BENCH PASS' $$log; then \
+		log=$($(2)_DIR)/unpatched_$$(echo $$run | tr -d '+=' | tr , _).log; \
+		if $(call eco_bench_sim,$($(2)_DIR)/unpatched,$$plusargs,$$log) && grep -q '^BENCH PASS' $$log; then \
 			echo "PASS $$plusargs on the unpatched tree"; \
 		else \
 			echo "FAIL $$plusargs on the unpatched tree, see $$log"; failed=1; \
 		fi; \
 	done; \
-	test $$failed -eq 0 || { echo "FAIL check-eco-bench-cases: the chosen runs must pass without a case"; exit 1; }
-
+	test $$failed -eq 0 || { echo "FAIL $(1): the chosen runs must pass without a case"; exit 1; }
 	@bench_case() { \
 		name=$$1; plusargs=$$(echo $$2 | tr , ' '); shift 2; \
-		copy=$(ECO_BENCH_DIR)/$$name; log=$(ECO_BENCH_DIR)/$$name.log; \
-		rsync -a --exclude=/build $(ECO_BENCH_TREE)/ $$copy/; \
-		patch -s -p1 --forward --batch -d $$copy < tests/cases/$$name.patch > $(ECO_BENCH_DIR)/$$name.patch.log 2>&1 \
-			|| { echo "FAIL $$name: the patch does not apply, see $(ECO_BENCH_DIR)/$$name.patch.log"; return 1; }; \
+		copy=$($(2)_DIR)/$$name; log=$($(2)_DIR)/$$name.log; \
+		rsync -a --exclude=/build $($(2)_TREE)/ $$copy/; \
+		patch -s -p1 --forward --batch -d $$copy < tests/cases/$$name.patch > $($(2)_DIR)/$$name.patch.log 2>&1 \
+			|| { echo "FAIL $$name: the patch does not apply, see $($(2)_DIR)/$$name.patch.log"; return 1; }; \
 		$(call eco_bench_sim,$$copy,$$plusargs,$$log); status=$$?; \
 		if [ $$status -eq 124 ]; then echo "FAIL $$name: $$plusargs timed out after $(ECO_BENCH_TIMEOUT) s"; return 1; fi; \
 		if [ $$status -eq 0 ] || grep -q '^BENCH PASS' $$log; then echo "FAIL $$name: $$plusargs passed with the case applied"; return 1; fi; \
@@ -274,6 +273,50 @@ check-eco-bench-cases:
 		grep -m 1 -E "$$1" $$log | cut -c 1-160; \
 	}; \
 	failed=0; \
-	$(foreach case,$(ECO_BENCH_CASES),bench_case $(case) $(ECO_BENCH_RUN_$(case)) $(ECO_BENCH_EXPECT_$(case)) || failed=$$((failed + 1));) \
-	test $$failed -eq 0 || { echo "FAIL check-eco-bench-cases: $$failed of $(words $(ECO_BENCH_CASES)) cases"; exit 1; }
-	@echo "PASS check-eco-bench-cases: every case fails its run with the expected error"
+	$(foreach case,$($(2)_CASES),bench_case $(case) $($(2)_RUN_$(case)) $($(2)_EXPECT_$(case)) || failed=$$((failed + 1));) \
+	test $$failed -eq 0 || { echo "FAIL $(1): $$failed of $(words $($(2)_CASES)) cases"; exit 1; }
+	@echo "PASS $(1): every case fails its run with the expected error"
+endef
+
+.PHONY: check-eco-bench-cases
+check-eco-bench-cases:
+	$(call bench_cases,check-eco-bench-cases,ECO_BENCH,the ECO tree must be made first (make eco-tree))
+
+# Bad inputs of the release 2.2 testbench
+# The same, on release 2.2's tree: three RTL faults of the sequence number
+# and a sequence run cut down to one plain symbol. A number-only mismatch
+# is an index beat that equals the model's in all but its number.
+SEQ_BENCH_TREE ?= build/seq/tree
+SEQ_BENCH_DIR := build/checks/seq_bench_cases
+SEQ_BENCH_CASES := seq_empty_not_counted seq_reset_not_cleared seq_moves_while_waiting seq_plain_stream
+
+index_number_wrong = '\($(1)\): index beat [0-9]+: got group ([0-9]+) number [0-9]+ (.*\]) \([0-9a-f]+\), expected group \1 number [0-9]+ \2$$'
+
+SEQ_BENCH_RUN_seq_empty_not_counted = +test=sequence
+SEQ_BENCH_EXPECT_seq_empty_not_counted = \
+	'\(sequence\): index beat [0-9]+ \(empty\): number ([0-9]+) follows \1$$' \
+	$(call index_number_wrong,sequence)
+
+SEQ_BENCH_RUN_seq_reset_not_cleared = +test=sequence
+SEQ_BENCH_EXPECT_seq_reset_not_cleared = \
+	'\(sequence\): index beat [0-9]+: the first beat after the core reset is numbered [1-9][0-9]*$$' \
+	$(call index_number_wrong,sequence)
+
+SEQ_BENCH_RUN_seq_moves_while_waiting = +test=sequence
+SEQ_BENCH_EXPECT_seq_moves_while_waiting = \
+	'\(sequence\): index beat number changed from [0-9]+ to [0-9]+ while stalled$$' \
+	$(call index_number_wrong,sequence)
+
+SEQ_BENCH_RUN_seq_plain_stream = +test=sequence
+SEQ_BENCH_EXPECT_seq_plain_stream = \
+	'\(sequence\): no index beat numbered 0 after one numbered 15$$' \
+	'\(sequence\): no empty index beat between full ones$$' \
+	'\(sequence\): no index beat waited [0-9]+ cycles on m_index_tready$$' \
+	'\(sequence\): no core reset in mid-stream followed by a beat numbered 0$$' \
+	'\(sequence\): no core reset with a beat waiting on m_index_tready followed by a beat numbered 0$$'
+
+SEQ_BENCH_RUNS = $(sort $(foreach case,$(SEQ_BENCH_CASES),$(SEQ_BENCH_RUN_$(case))))
+
+.PHONY: check-seq-bench-cases
+check-seq-bench-cases:
+	$(call bench_cases,check-seq-bench-cases,SEQ_BENCH,the tree of release 2.2 must be made first (make seq-tree))
