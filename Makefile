@@ -471,15 +471,18 @@ spares-own-checks: spares-tree
 
 # Spare cells against their plan. The default DEF is the tree's own
 # layout, so the check belongs in release 2.1's tree, where build/flow is
-# the release's flow folder.
+# the release's flow folder. After a metal-only change, SPARE_USED names
+# the list of the spares that it used, which must serve it, and every
+# other spare is held to the plan.
 SPARE_CHECK_DIR := build/spares_check
 SPARE_DEF ?= $(FLOW_DIR)/final.def
+SPARE_USED ?=
 SPARE_CHECK = python3 scripts/check_spares.py --lef $(CELL_LEF) --targets scripts/spare_targets.toml
 
-.PHONY: check-spares check-spares-case
+.PHONY: check-spares check-spares-case check-spares-used-case
 check-spares:
 	@mkdir -p $(SPARE_CHECK_DIR)
-	$(SPARE_CHECK) --def $(SPARE_DEF) --listing $(SPARE_CHECK_DIR)/cells.txt
+	$(SPARE_CHECK) --def $(SPARE_DEF) $(if $(SPARE_USED),--used $(SPARE_USED)) --listing $(SPARE_CHECK_DIR)/cells.txt
 
 # The same check must fail on a spare input moved onto a functional net,
 # on a spare flop whose QN drives another flop's D and on a lost cluster.
@@ -501,6 +504,27 @@ check-spares-case:
 	@grep -q '^  cluster c17 is missing$$' $(SPARE_CASE_DIR)/missing_cluster.log \
 		|| { echo "FAIL check-spares-case: the lost cluster was not named"; exit 1; }
 	@echo "PASS check-spares-case: the check fails on the moved tie input, the spare QN on a D pin and the lost cluster, as it must"
+
+# With the list of used spares, the check must fail on the list less its
+# first spare, which then breaks the plan, and on the list with a free
+# inverter added, which serves nothing.
+check-spares-used-case:
+	@test -s "$(SPARE_USED)" || { echo "FAIL check-spares-used-case: SPARE_USED names no list of used spares"; exit 1; }
+	@mkdir -p $(SPARE_CASE_DIR)
+	python3 tests/cases/spare_used_faults.py $(SPARE_USED) $(SPARE_DEF) $(SPARE_CASE_DIR)
+	@for fault in missing extra; do \
+		if $(SPARE_CHECK) --def $(SPARE_DEF) --used $(SPARE_CASE_DIR)/used_$$fault.txt > $(SPARE_CASE_DIR)/used_$$fault.log 2>&1; then \
+			echo "FAIL check-spares-used-case: the check passed used_$$fault.txt"; exit 1; \
+		fi; \
+		grep -A1 '^FAIL' $(SPARE_CASE_DIR)/used_$$fault.log; \
+	done
+	@left_out=$$(sed -n 1p $(SPARE_CASE_DIR)/used_names.txt); \
+	grep -q "^  $$left_out " $(SPARE_CASE_DIR)/used_missing.log \
+		|| { echo "FAIL check-spares-used-case: $$left_out, left off the list, was not named"; exit 1; }
+	@added=$$(sed -n 2p $(SPARE_CASE_DIR)/used_names.txt); \
+	grep -q "^  $$added is listed as used, but " $(SPARE_CASE_DIR)/used_extra.log \
+		|| { echo "FAIL check-spares-used-case: $$added, listed and free, was not named"; exit 1; }
+	@echo "PASS check-spares-used-case: the check fails on a used spare left off the list and on a free one put on it, as it must"
 
 # The README's picture of the spare cells, drawn from release 2.1's final
 # DEF as it stands. The DEF is never rebuilt for the picture.
@@ -531,8 +555,9 @@ SPARE_ECO_REACH := 25
 SPARE_ECO_SCAN_BUFFERS := 2
 # CI maps onto the clock tree stage's DEF, which holds every spare.
 SPARE_ECO_DEF ?= $(SPARE_ECO_START)/final.def
+SPARE_ECO_MAP_OPTIONS ?=
 SPARE_ECO_MAP = python3 flow/spare_map.py --def $(SPARE_ECO_DEF) --platform $(PLATFORM_DIR) \
-	--reach $(SPARE_ECO_REACH) --scan-buffers $(SPARE_ECO_SCAN_BUFFERS)
+	--reach $(SPARE_ECO_REACH) --scan-buffers $(SPARE_ECO_SCAN_BUFFERS) $(SPARE_ECO_MAP_OPTIONS)
 SPARE_ECO_LAYOUT = FLOW_BUILD_DIR=$(SPARE_ECO_DIR) FLOW_VARIANT=$(SPARE_ECO_VARIANT) FLOW_SPARE_MAP=$(SPARE_ECO_DIR)/map.tcl
 
 # The rehearsal's patch is written from release 2.1's final netlist, so
@@ -555,31 +580,45 @@ $(SPARE_ECO_DIR)/map.tcl: $(SPARE_ECO_PATCH) FORCE
 $(SPARE_ECO_DIR)/patched.def: $(SPARE_ECO_DIR)/map.tcl FORCE
 	$(call stage,$@,$(SPARE_ECO_START)/final.odb $(SPARE_ECO_PATCH) $< flow/spare_eco.tcl $(SPARE_ECO_SETTINGS),$(SPARE_ECO_LAYOUT) FLOW_SPARE_START=$(SPARE_ECO_START)/final.odb FLOW_SPARE_PATCH=$(SPARE_ECO_PATCH) $(call layout_command,flow/spare_eco.tcl))
 
-$(SPARE_ECO_DIR)/routed.def: $(SPARE_ECO_DIR)/patched.def FORCE
-	$(call stage,$@,$< $(SPARE_ECO_DIR)/changed_nets.txt flow/spare_route.tcl $(SPARE_ECO_SETTINGS),$(SPARE_ECO_LAYOUT) $(call layout_command,flow/spare_route.tcl))
+# Timing of the changed paths before they are routed: setup at SS and
+# hold at SS and FF in the functional and the shift mode, the held nets on
+# release 2.1's extraction and the changed nets estimated. A hold miss
+# takes free spare buffers ahead of its pin, which adds the nets that they
+# change to timed_nets.txt and the buffers to used_spares.txt.
+SHIFT_SDC := constraints/shift.sdc
+SPARE_ECO_TIMING = $(SPARE_ECO_LAYOUT) FLOW_SDC=$(FUNC_SDC) FLOW_SHIFT_SDC=$(SHIFT_SDC) \
+	FLOW_SPARE_START_SPEF=$(SPARE_ECO_START)/final.spef FLOW_SPARE_REACH=$(SPARE_ECO_REACH)
+
+$(SPARE_ECO_DIR)/timed.def: $(SPARE_ECO_DIR)/patched.def FORCE
+	$(call stage,$@,$< $(SPARE_ECO_DIR)/changed_nets.txt $(SPARE_ECO_DIR)/renamed.txt $(SPARE_ECO_DIR)/map.tcl $(SPARE_ECO_START)/final.spef flow/spare_timing.tcl $(SDC_FILES) $(SPARE_ECO_SETTINGS),$(SPARE_ECO_TIMING) $(call layout_command,flow/spare_timing.tcl))
+
+$(SPARE_ECO_DIR)/routed.def: $(SPARE_ECO_DIR)/timed.def FORCE
+	$(call stage,$@,$< $(SPARE_ECO_DIR)/timed_nets.txt flow/spare_route.tcl $(SPARE_ECO_SETTINGS),$(SPARE_ECO_LAYOUT) $(call layout_command,flow/spare_route.tcl))
 
 $(SPARE_ECO_DIR)/final.def: $(SPARE_ECO_DIR)/routed.def FORCE
-	$(call stage,$@,$< $(SPARE_ECO_DIR)/patched.def $(SPARE_ECO_DIR)/changed_nets.txt flow/spare_splice.py flow/spare_def.py,python3 flow/spare_splice.py --patched $(SPARE_ECO_DIR)/patched.def --routed $< --changed $(SPARE_ECO_DIR)/changed_nets.txt --output $@)
+	$(call stage,$@,$< $(SPARE_ECO_DIR)/timed.def $(SPARE_ECO_DIR)/timed_nets.txt flow/spare_splice.py flow/spare_def.py,python3 flow/spare_splice.py --patched $(SPARE_ECO_DIR)/timed.def --routed $< --changed $(SPARE_ECO_DIR)/timed_nets.txt --output $@)
 
 # Every held net's wires, the cells, ports and supply wires against
 # release 2.1
 $(SPARE_ECO_DIR)/reports/held_wires.txt: $(SPARE_ECO_DIR)/final.def FORCE
 	$(call stage,$@,$< $(SPARE_ECO_START)/final.def $(SPARE_ECO_DIR)/renamed.txt flow/spare_compare.py flow/spare_def.py,python3 flow/spare_compare.py --start $(SPARE_ECO_START)/final.def --final $< --renamed $(SPARE_ECO_DIR)/renamed.txt --report $@)
 
-# Netlist, parasitics and timing of the final layout, read from its DEF.
-# Nothing is written back to the layout.
+# Database, netlist, parasitics and timing of the final layout, read from
+# its DEF. Nothing is written back to the layout.
 $(SPARE_ECO_DIR)/final.v: $(SPARE_ECO_DIR)/final.def FORCE
-	$(call stage,$@,$< $(SPARE_ECO_DIR)/map.tcl flow/spare_final.tcl $(SDC_FILES) $(SPARE_ECO_SETTINGS),$(SPARE_ECO_LAYOUT) FLOW_SDC=$(FUNC_SDC) $(call layout_command,flow/spare_final.tcl))
+	$(call stage,$@,$< $(SPARE_ECO_DIR)/used_spares.txt flow/spare_final.tcl $(SDC_FILES) $(SPARE_ECO_SETTINGS),$(SPARE_ECO_LAYOUT) FLOW_SDC=$(FUNC_SDC) $(call layout_command,flow/spare_final.tcl))
 
 $(SPARE_ECO_DIR)/final.gds: $(SPARE_ECO_DIR)/final.def FORCE
 	$(call stage,$@,$< flow/gds.py,$(GDS_MERGE) flow/gds.py --def $< --top $(call design_field,top) \
 		--technology $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(CELL_LEF) --gds $(CELL_GDS) \
 		--allow-empty '$(GDS_ALLOW_EMPTY)' --work $(SPARE_ECO_DIR)/klayout --output $@)
 
-.PHONY: spare-patch spare-map spare-layout spare-final spare-gds spare-signoff spare-probe
+.PHONY: spare-patch spare-map spare-timing spare-layout spare-final spare-gds spare-signoff spare-probe
 spare-patch: $(SPARE_ECO_DIR)/rehearsal/patch.tcl
 spare-map: $(SPARE_ECO_DIR)/map.tcl
 	@cat $(SPARE_ECO_DIR)/reports/map.txt
+spare-timing: $(SPARE_ECO_DIR)/timed.def
+	@cat $(SPARE_ECO_DIR)/reports/spare_timing.txt
 spare-layout: $(SPARE_ECO_DIR)/reports/held_wires.txt
 	@sed -n '1,/^rerouted nets:/p' $<
 spare-final: $(SPARE_ECO_DIR)/final.v spare-layout
@@ -591,16 +630,34 @@ spare-gds: $(SPARE_ECO_DIR)/final.gds spare-final
 spare-signoff: spare-gds
 	signoff run signoff/orpiment_gob_rehearsal.toml --out $(SPARE_ECO_DIR)/signoff
 
+# Synthesis of a change's own logic onto the spare cells' functions
+SPARE_SYNTH_FILES := $(SPARE_SYNTH_SCRIPT) flow/settings.tcl
+SPARE_PATCH_FILES := flow/spare_patch.py flow/cell_functions.py flow/eco_patch.py flow/spare_map.py
+
 # Capacity probe: release 1.1's patch taken as new on release 2.1, which
-# already has its function. Each new register is aimed at its namesake in
-# release 2.1 and each gate at the mean of its nets. What finds no spare
-# is listed, not stopped on.
+# already has its function. Its cone is written as a module, synthesized
+# onto the spare functions and turned back into a patch, so that the
+# cells of other functions are mapped too. Each new register is aimed at
+# its namesake in release 2.1 and each gate at the mean of its nets. What
+# finds no spare is listed, not stopped on.
+SPARE_PROBE_DIR := $(SPARE_ECO_DIR)/probe
+
 spare-probe:
 	@test -s $(ECO_FLOW)/patch.tcl || $(MAKE) eco-patch
-	@mkdir -p $(SPARE_ECO_DIR)/probe
-	$(SPARE_ECO_MAP) --patch $(ECO_FLOW)/patch.tcl --pin-registers --survey --report $(SPARE_ECO_DIR)/probe/probe.txt > $(SPARE_ECO_DIR)/probe/probe.log
-	@tail -n 1 $(SPARE_ECO_DIR)/probe/probe.log
-	@sed -n '/^kind/,/^$$/p' $(SPARE_ECO_DIR)/probe/probe.txt
+	@mkdir -p $(SPARE_PROBE_DIR)
+	python3 flow/spare_cone.py --patch $(ECO_FLOW)/patch.tcl --platform $(PLATFORM_DIR) --module release_1_1_patch \
+		--verilog $(SPARE_PROBE_DIR)/cone.v --bindings $(SPARE_PROBE_DIR)/cone.json > $(SPARE_PROBE_DIR)/cone.log \
+		|| { cat $(SPARE_PROBE_DIR)/cone.log; exit 1; }
+	FLOW_RTL=$(SPARE_PROBE_DIR)/cone.v FLOW_TOP=release_1_1_patch FLOW_NETLIST=$(SPARE_PROBE_DIR)/synth.v \
+		FLOW_REPORTS=$(SPARE_PROBE_DIR)/synth $(spare_synth_command) > $(SPARE_PROBE_DIR)/synth.log 2>&1 \
+		|| { tail -n 5 $(SPARE_PROBE_DIR)/synth.log; exit 1; }
+	python3 flow/spare_patch.py --netlist $(SPARE_PROBE_DIR)/synth.v --layout $(SPARE_ECO_START)/final.v --platform $(PLATFORM_DIR) \
+		--bindings $(SPARE_PROBE_DIR)/cone.json --output $(SPARE_PROBE_DIR)/patch.tcl --report $(SPARE_PROBE_DIR)/patch.txt \
+		> $(SPARE_PROBE_DIR)/patch.log || { tail -n 5 $(SPARE_PROBE_DIR)/patch.log; exit 1; }
+	$(SPARE_ECO_MAP) --patch $(SPARE_PROBE_DIR)/patch.tcl --pin-registers --survey --report $(SPARE_PROBE_DIR)/probe.txt > $(SPARE_PROBE_DIR)/probe.log
+	@tail -n 1 $(SPARE_PROBE_DIR)/patch.txt
+	@tail -n 1 $(SPARE_PROBE_DIR)/probe.log
+	@sed -n '/^kind/,/^$$/p' $(SPARE_PROBE_DIR)/probe.txt
 
 # The mapping must stop on a patch that wants more spares of a kind than
 # lie within reach, and on one with a function that no spare kind has,
@@ -662,6 +719,39 @@ check-spare-held-case:
 		|| { echo "FAIL check-spare-held-case: the moved cell was not found"; exit 1; }
 	@echo "PASS check-spare-held-case: the check fails on the shifted wire and on the moved cell, as it must"
 
+# The timing step must mend a hold margin raised above what the
+# rehearsal's changed paths keep with spare buffers, and stop on the same
+# margin when no free buffer lies within 5 um of a failing pin.
+SPARE_ECO_TIMING_CASE := $(SPARE_ECO_DIR)/cases/timing
+SPARE_ECO_TIMING_CASE_SETTINGS := tests/cases/spare_hold_margin.tcl
+SPARE_ECO_TIMING_CASE_REACH := 5
+SPARE_ECO_TIMING_CASE_INPUTS := patched.def changed_nets.txt renamed.txt map.tcl
+
+.PHONY: check-spare-timing-cases
+check-spare-timing-cases: $(SPARE_ECO_DIR)/patched.def
+	@for case in buffers reach; do \
+		rm -rf $(SPARE_ECO_TIMING_CASE)/$$case && mkdir -p $(SPARE_ECO_TIMING_CASE)/$$case; \
+		for file in $(SPARE_ECO_TIMING_CASE_INPUTS); do \
+			ln -s $(abspath $(SPARE_ECO_DIR))/$$file $(SPARE_ECO_TIMING_CASE)/$$case/$$file; \
+		done; \
+	done
+	@folder=$(SPARE_ECO_TIMING_CASE)/buffers; \
+	if ! $(SPARE_ECO_TIMING) FLOW_BUILD_DIR=$$folder FLOW_SPARE_MAP=$$folder/map.tcl FLOW_SPARE_TIMING_SETTINGS=$(SPARE_ECO_TIMING_CASE_SETTINGS) \
+			$(call layout_command,flow/spare_timing.tcl) > $$folder/timing.log 2>&1; then \
+		echo "FAIL check-spare-timing-cases: the raised hold margin was not mended, see $$folder/timing.log"; exit 1; \
+	fi; \
+	count=$$(sed -n '/^hold buffers:/,/^$$/p' $$folder/reports/spare_timing.txt | grep -c ' spare_.*bufx2_'); \
+	test "$$count" -gt 0 || { echo "FAIL check-spare-timing-cases: no spare buffer was used for the raised margin"; exit 1; }; \
+	echo "PASS check-spare-timing-cases: $$count spare buffers mend the raised hold margin"
+	@folder=$(SPARE_ECO_TIMING_CASE)/reach; \
+	if $(SPARE_ECO_TIMING) FLOW_BUILD_DIR=$$folder FLOW_SPARE_MAP=$$folder/map.tcl FLOW_SPARE_TIMING_SETTINGS=$(SPARE_ECO_TIMING_CASE_SETTINGS) \
+			FLOW_SPARE_REACH=$(SPARE_ECO_TIMING_CASE_REACH) $(call layout_command,flow/spare_timing.tcl) > $$folder/timing.log 2>&1; then \
+		echo "FAIL check-spare-timing-cases: the timing step passed without a free buffer in reach, see $$folder/timing.log"; exit 1; \
+	fi; \
+	grep -q '^FLOW-FAIL: no free BUFx2 spare within $(SPARE_ECO_TIMING_CASE_REACH) um of ' $$folder/timing.log \
+		|| { echo "FAIL check-spare-timing-cases: the step stopped without naming the pin that has no buffer, see $$folder/timing.log"; exit 1; }; \
+	echo "PASS check-spare-timing-cases: $$(grep -m1 '^FLOW-FAIL: ' $$folder/timing.log | cut -c12-)"
+
 # Release 2.2
 # A metal-only change on release 2.1 that numbers the index beats. Its RTL,
 # model and testbench are release 1.1's patched tree with the patches in
@@ -687,6 +777,174 @@ seq-tree:
 # The whole new tree, synthesized as release 1.1's was
 seq-synth: seq-tree
 	$(SEQ_MAKE) synth
+
+# The change's own logic, u_gather.u_index_sequence, synthesized alone onto
+# the spare cells' functions and bound to release 2.1's layout: its clock
+# to the index gate, its reset to the gather's reset net ahead of that
+# gate's enable, found in the netlist, and its count to the four index
+# bits that are tied low today
+SEQ_LOGIC_DIR := $(SEQ_FLOW)/patch_logic
+SEQ_LOGIC_RTL := $(SEQ_TREE)/rtl/gob_index_sequence.v
+SEQ_LOGIC := $(SEQ_LOGIC_DIR)/gob_index_sequence.v
+SEQ_PATCH := $(SEQ_FLOW)/patch.tcl
+SEQ_BINDINGS := --instance u_gather.u_index_sequence --clock clk=u_gather.u_index_gate.u_icg \
+	--reset reset=u_gather.u_index_gate.u_icg --synchronizer u_core_reset --port 'number[3:0]=m_index_tdata[127:124]'
+SEQ_PATCH_COMMAND = python3 flow/spare_patch.py --platform $(PLATFORM_DIR) $(SEQ_BINDINGS) --prefix eco_seq_
+
+$(SEQ_LOGIC): FORCE
+	@test -s $(SEQ_LOGIC_RTL) || $(MAKE) --no-print-directory seq-tree
+	$(call stage,$@,$(SEQ_LOGIC_RTL) $(SPARE_SYNTH_FILES),FLOW_RTL=$(SEQ_LOGIC_RTL) FLOW_TOP=gob_index_sequence FLOW_NETLIST=$@ FLOW_REPORTS=$(SEQ_LOGIC_DIR)/reports $(spare_synth_command))
+
+$(SEQ_PATCH): $(SEQ_LOGIC) FORCE
+	$(call stage,$@,$(SEQ_LOGIC) $(SPARE_ECO_START)/final.v $(SEQ_FLOW)/synth.v $(SPARE_PATCH_FILES),$(SEQ_PATCH_COMMAND) --netlist $(SEQ_LOGIC) --layout $(SPARE_ECO_START)/final.v --reference $(SEQ_FLOW)/synth.v --output $@ --report $(SEQ_FLOW)/reports/patch.txt)
+
+# Its registers are new, so no namesake places them, and their nets alone
+# aim them at the port buffers, over 40 um from every leaf of the index
+# gate. The mapping aims them at the nearest leaf instead, and takes their
+# flops from the gather's register group, which sits beside those leaves
+# and holds the buffers for their scan inputs.
+ifeq ($(SPARE_ECO_DIR),$(SEQ_FLOW))
+SPARE_ECO_MAP_OPTIONS := --registers-at-leaves --register-spares 'spare_gather_*'
+endif
+
+.PHONY: seq-patch
+seq-patch: $(SEQ_PATCH)
+	@cat $(SEQ_FLOW)/reports/patch.txt
+
+# Each step must stop on a bad input with its own message: synthesis on a
+# constant output, the cone on a net that nothing drives, and the binding
+# on a layout whose reset chain starts elsewhere, on one whose reset
+# reaches the gate inverted, and on a netlist with an AND2.
+SEQ_PATCH_CASE_DIR := build/seq_patch_cases
+SEQ_PATCH_CASE_LAYOUT = $(SEQ_PATCH_COMMAND) --netlist $(SEQ_LOGIC) --layout tests/cases/$(1) \
+	--output $(SEQ_PATCH_CASE_DIR)/$(2).tcl --report $(SEQ_PATCH_CASE_DIR)/$(2).txt
+
+SEQ_PATCH_CASES := synth cone reset inverted cell
+SEQ_PATCH_CASE.synth = FLOW_RTL=tests/cases/spare_synth_constant.v FLOW_TOP=spare_synth_constant \
+	FLOW_NETLIST=$(SEQ_PATCH_CASE_DIR)/synth.v FLOW_REPORTS=$(SEQ_PATCH_CASE_DIR)/synth $(spare_synth_command)
+SEQ_PATCH_MESSAGE.synth := ^FLOW-FAIL: no netlist of spare kinds for spare_synth_constant
+SEQ_PATCH_CASE.cone = python3 flow/spare_cone.py --patch tests/cases/spare_cone_undriven.tcl --platform $(PLATFORM_DIR) \
+	--verilog $(SEQ_PATCH_CASE_DIR)/cone.v --bindings $(SEQ_PATCH_CASE_DIR)/cone.json
+SEQ_PATCH_MESSAGE.cone := ^FAIL: net eco_gone has no driver in the patch
+SEQ_PATCH_CASE.reset = $(call SEQ_PATCH_CASE_LAYOUT,spare_patch_no_reset.v,reset)
+SEQ_PATCH_MESSAGE.reset := ^FAIL: 0 inputs of _050390_ .* no reset net of the unit can be found
+SEQ_PATCH_CASE.inverted = $(call SEQ_PATCH_CASE_LAYOUT,spare_patch_inverted_reset.v,inverted)
+SEQ_PATCH_MESSAGE.inverted := ^FAIL: net net1844 at _050390_/A is the reset of u_core_reset after an odd number
+SEQ_PATCH_CASE.cell = $(SEQ_PATCH_COMMAND) --netlist tests/cases/spare_patch_and2.v --layout $(SPARE_ECO_START)/final.v \
+	--output $(SEQ_PATCH_CASE_DIR)/cell.tcl --report $(SEQ_PATCH_CASE_DIR)/cell.txt
+SEQ_PATCH_MESSAGE.cell := ^FAIL: .* (AND2x2_ASAP7_75t_L) is no spare kind
+
+.PHONY: check-spare-patch-cases $(addprefix check-spare-patch-,$(SEQ_PATCH_CASES))
+check-spare-patch-cases: $(addprefix check-spare-patch-,$(SEQ_PATCH_CASES))
+	@echo "PASS check-spare-patch-cases: each step stops on its bad input with its own message, as it must"
+
+check-spare-patch-reset check-spare-patch-inverted: $(SEQ_LOGIC)
+
+$(addprefix check-spare-patch-,$(SEQ_PATCH_CASES)): check-spare-patch-%:
+	@mkdir -p $(SEQ_PATCH_CASE_DIR)
+	@log=$(SEQ_PATCH_CASE_DIR)/$*.log; \
+	if $(SEQ_PATCH_CASE.$*) > $$log 2>&1; then \
+		echo "FAIL check-spare-patch-$*: the step passed its bad input, see $$log"; exit 1; \
+	fi; \
+	grep -q '$(SEQ_PATCH_MESSAGE.$*)' $$log \
+		|| { echo "FAIL check-spare-patch-$*: the step stopped without the case's message, see $$log"; exit 1; }; \
+	echo "PASS check-spare-patch-$*: $$(grep -m1 '$(SEQ_PATCH_MESSAGE.$*)' $$log)"
+
+# Layout of release 2.2
+# The metal-only ECO's stages on the change's patch, in build/seq/flow.
+# Release 2.2 frees no register, so every spare keeps its name, and a
+# name exchanged by the layout step stops it.
+SEQ_ECO = $(MAKE) --no-print-directory SPARE_ECO_DIR=$(SEQ_FLOW) SPARE_ECO_PATCH=$(SEQ_PATCH)
+SEQ_VIEWS := views/release-2.2
+
+.PHONY: seq-map seq-layout seq-gds seq-views seq-copy-views seq-own-checks
+seq-map: seq-synth
+	$(SEQ_ECO) spare-map
+
+seq-layout: seq-map
+	$(SEQ_ECO) $(SEQ_FLOW)/patched.def
+	@test ! -s $(SEQ_FLOW)/renamed.txt || { echo "FAIL seq-layout: names were exchanged: $$(cat $(SEQ_FLOW)/renamed.txt)"; exit 1; }
+	$(SEQ_ECO) spare-timing spare-layout
+
+seq-gds: seq-layout
+	$(SEQ_ECO) spare-gds
+
+# Views and own checks run in the new tree, as release 2.1's do in its
+# own. A metal-only change keeps the abstract, which must equal release
+# 2.1's byte for byte before the views are copied.
+seq-views: seq-tree
+	$(SEQ_MAKE) views
+
+seq-copy-views: seq-views
+	@cmp $(SEQ_FLOW)/views/$(VIEW_TOP).lef $(SPARES_VIEWS)/$(VIEW_TOP).lef \
+		|| { echo "FAIL seq-copy-views: the abstract differs from release 2.1's"; exit 1; }
+	@mkdir -p $(SEQ_VIEWS)
+	cp $(SEQ_FLOW)/views/$(VIEW_TOP).lef $(foreach corner,$(VIEW_CORNERS),$(SEQ_FLOW)/views/$(VIEW_TOP)_$(corner).lib) $(SEQ_VIEWS)/
+
+# The scan shift runs on the final netlist, where four spare flops have
+# moved onto the index gate's leaves, and the spare check takes the list
+# of the spares that the change used.
+seq-own-checks: seq-tree
+	$(SEQ_MAKE) check-scan-shift SCAN_NETLIST=build/flow/final.v
+	$(SEQ_MAKE) check-xprop
+	$(SEQ_MAKE) check-xprop XPROP_NETLIST=build/flow/final.v
+	$(SEQ_MAKE) check-power check-gating check-vt
+	$(SEQ_MAKE) check-view-timing check-view-lef
+	$(SEQ_MAKE) check-floorplan
+	$(SEQ_MAKE) check-spares check-spares-used-case SPARE_USED=build/flow/used_spares.txt
+
+# Masks of release 2.2 against release 2.1
+# Every layer of the two GDS files is compared flat, by XOR in tiles, in
+# about a minute and a half. A metal-only change may differ on metal and
+# via layers alone, and a layer that one file lacks fails as well.
+SEQ_MASKS_BEFORE ?= $(SPARES_FLOW)/final.gds
+SEQ_MASKS_AFTER ?= $(SEQ_FLOW)/final.gds
+SEQ_MASKS_REPORT ?= $(SEQ_FLOW)/reports/masks.txt
+SEQ_MASKS_DIR := build/seq_masks
+KLAYOUT_PYTHON := $(or $(PYTHON_EXE),python3)
+MASK_CHANGES = $(KLAYOUT_PYTHON) scripts/mask_changes.py --threads $(THREADS) \
+	--layer-properties $(PLATFORM_DIR)/KLayout/asap7.lyp --technology $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+.PHONY: seq-masks check-seq-masks-case doc-seq-picture
+seq-masks:
+	$(MASK_CHANGES) $(SEQ_MASKS_BEFORE) $(SEQ_MASKS_AFTER) --report $(SEQ_MASKS_REPORT)
+
+# The comparison must fail on a copy of release 2.1 with one inverter
+# moved by a site, on its base layers, and on one without the M9 pin layer.
+SEQ_MASKS_CASE_DIR := $(SEQ_MASKS_DIR)/case
+
+check-seq-masks-case:
+	@mkdir -p $(SEQ_MASKS_CASE_DIR)
+	$(KLAYOUT_PYTHON) tests/cases/mask_faults.py $(SEQ_MASKS_BEFORE) $(SEQ_MASKS_CASE_DIR)
+	@for fault in moved_cell missing_layer; do \
+		if $(MASK_CHANGES) $(SEQ_MASKS_BEFORE) $(SEQ_MASKS_CASE_DIR)/$$fault.gds --report $(SEQ_MASKS_CASE_DIR)/$$fault.txt \
+				> $(SEQ_MASKS_CASE_DIR)/$$fault.log 2>&1; then \
+			echo "FAIL check-seq-masks-case: the comparison passed $$fault.gds"; exit 1; \
+		fi; \
+		grep -m1 '^FAIL' $(SEQ_MASKS_CASE_DIR)/$$fault.log; \
+	done
+	@grep -q '^FAIL: base layer Active (11/0) differs' $(SEQ_MASKS_CASE_DIR)/moved_cell.log \
+		|| { echo "FAIL check-seq-masks-case: the moved cell's active layer was not named"; exit 1; }
+	@grep -q '^FAIL: layer M9 pin (90/251) has [0-9]* shapes before and 0 after$$' $(SEQ_MASKS_CASE_DIR)/missing_layer.log \
+		|| { echo "FAIL check-seq-masks-case: the missing M9 pin layer was not named"; exit 1; }
+	@! grep '^FAIL: base layer' $(SEQ_MASKS_CASE_DIR)/missing_layer.log \
+		|| { echo "FAIL check-seq-masks-case: base layers differ in the copy without M9 pins"; exit 1; }
+	@echo "PASS check-seq-masks-case: the comparison fails on the moved cell's base layers and on the missing layer, as it must"
+
+# The README's picture of release 2.2's change, drawn from its final DEF,
+# map and changed nets as they stand. The nets and hold buffers of the
+# timing step are drawn when it has written them.
+SEQ_PICTURE_FOLDER ?= $(SEQ_FLOW)
+SEQ_PICTURE ?= doc/seq.png
+SEQ_PICTURE_TITLE ?= Release 2.2 on the spare cells of release 2.1
+SEQ_PICTURE_NETS = $(firstword $(wildcard $(SEQ_PICTURE_FOLDER)/timed_nets.txt) $(SEQ_PICTURE_FOLDER)/changed_nets.txt)
+
+doc-seq-picture:
+	@test -s $(SEQ_PICTURE_FOLDER)/final.def || { echo "doc-seq-picture: no $(SEQ_PICTURE_FOLDER)/final.def, run make seq-gds first"; exit 1; }
+	@mkdir -p $(SEQ_MASKS_DIR)
+	set -o pipefail; $(PICTURE_PYTHON) flow/seq_picture.py $(SEQ_PICTURE_FOLDER)/final.def $(SEQ_PICTURE_FOLDER)/map.tcl $(SEQ_PICTURE_NETS) \
+		$(SEQ_PICTURE) $(addprefix --used-spares ,$(wildcard $(SEQ_PICTURE_FOLDER)/used_spares.txt)) --title '$(SEQ_PICTURE_TITLE)' \
+		| tee $(SEQ_MASKS_DIR)/seq_picture.log
 
 # Release checksums
 # The sums of every release's files are committed in the release notes.

@@ -1,4 +1,4 @@
-# Netlist, parasitics and timing of the spare ECO's final layout, nothing moved
+# Database, netlist, parasitics and timing of the spare ECO's final layout, nothing moved
 
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $thread_count
@@ -10,6 +10,7 @@ read_constraints $::env(FLOW_SDC)
 set_wire_values
 file mkdir $build_dir/reports
 
+write_db $build_dir/final.odb
 write_verilog $build_dir/final.v
 
 # Routing check
@@ -45,14 +46,15 @@ set report [open $build_dir/reports/final.txt]
 puts [read $report]
 close $report
 
-# Paths through the spares that took the patch
-source $::env(FLOW_SPARE_MAP)
+# Paths through the spares that the change used
 set pins {}
-foreach entry [concat $spare_cells $spare_scan_buffers] {
-    foreach cell [lindex $entry 1] {
-        lappend pins {*}[get_pins -of_objects [get_cells $cell] -filter "direction == output"]
+set channel [open $build_dir/used_spares.txt]
+foreach line [split [read $channel] \n] {
+    if {[llength $line]} {
+        lappend pins {*}[get_pins -of_objects [get_cells [lindex $line 0]] -filter "direction == output"]
     }
 }
+close $channel
 report_checks -corner ss -path_delay max -through $pins -group_path_count 10 -fields {fanout capacitance slew} -digits 1 > $build_dir/reports/final_spare_setup.txt
 report_checks -corner ff -path_delay min -through $pins -group_path_count 10 -digits 1 > $build_dir/reports/final_spare_hold.txt
 with_scan_paths {

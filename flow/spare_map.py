@@ -2,6 +2,7 @@
 """Mapping of a functional patch onto the free spare cells of a routed layout."""
 
 import argparse
+import fnmatch
 import heapq
 import os
 import re
@@ -97,7 +98,8 @@ def heap_entries(names, place, free, mapping):
     return entries
 
 class Mapping:
-    def __init__(self, design, patch, reach, pin_registers, survey, scan_buffer_count):
+    def __init__(self, design, patch, reach, pin_registers, survey, scan_buffer_count, registers_at_leaves=False,
+                 register_spares=None):
         self.design = design
         self.library = design.library
         self.patch = patch
@@ -113,6 +115,8 @@ class Mapping:
         self.pin_registers = pin_registers
         self.survey = survey
         self.scan_buffer_count = scan_buffer_count
+        self.registers_at_leaves = registers_at_leaves
+        self.register_spares = register_spares
         self.groups = None
         self.findings = []
         self.spare = {}
@@ -229,7 +233,10 @@ class Mapping:
             return spares
         gate = self.registers[name]
         root = self.design.clock_root(self.design.net_of.get((gate, "CLK"), ""))
-        return [spare for spare in spares if self.design.clock_root(self.design.net_of.get((spare, "CLK"), "")) == root]
+        spares = [spare for spare in spares if self.design.clock_root(self.design.net_of.get((spare, "CLK"), "")) == root]
+        if self.register_spares:
+            spares = [spare for spare in spares if fnmatch.fnmatchcase(spare, self.register_spares)]
+        return spares
 
     def assign(self, names, place, free, used):
         heap = []
@@ -352,6 +359,18 @@ class Mapping:
         free = self.free_spares()
         used = set()
         self.place = self.settle(fixed)
+
+        # A register aimed by its nets alone can land far from every leaf of
+        # its gate, and the clock wire from the leaf then carries the
+        # distance. With registers_at_leaves it is aimed at the driver of the
+        # leaf nearest to that place instead, so the data wires carry it.
+        if self.registers_at_leaves:
+            for name in registers:
+                if name in fixed:
+                    continue
+                spots = [spot for net, spot in self.leaves(self.registers[name])]
+                if spots:
+                    self.place[name] = min(spots, key=lambda spot: distance(spot, self.place[name]))
         self.assign(registers, self.place, free, used)
         settled = dict(fixed)
         for name in registers:
@@ -451,7 +470,9 @@ def write_report(mapping, arguments, path):
     units = mapping.units
     lines = [f"patch    {arguments.patch}", f"layout   {arguments.def_file}",
              f"reach    {arguments.reach:g} um (Manhattan, from the cell's aimed place to the spare's centre)",
-             f"places   {'registers at their namesakes in the layout' if arguments.pin_registers else 'from the nets alone'}",
+             f"places   {'registers at their namesakes in the layout' if arguments.pin_registers else 'from the nets alone'}"
+             f"{', new registers at the nearest leaf of their clock gate' if arguments.registers_at_leaves else ''}",
+             *([f"flops    registers take only spares named {arguments.register_spares}"] if arguments.register_spares else []),
              ""]
     kinds = {}
     for name, (spare, gap) in mapping.spare.items():
@@ -498,6 +519,9 @@ def main():
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", ""), help="platform folder, for the cells' LEF")
     parser.add_argument("--reach", type=float, default=25.0, help="largest distance to a spare, um")
     parser.add_argument("--pin-registers", action="store_true", help="aim each register at its namesake in the layout")
+    parser.add_argument("--registers-at-leaves", action="store_true",
+                        help="aim each register that --pin-registers does not place at the nearest leaf of its clock gate")
+    parser.add_argument("--register-spares", help="pattern of the spare flops that registers may take, such as a register group's")
     parser.add_argument("--survey", action="store_true", help="list what cannot be mapped instead of stopping")
     parser.add_argument("--scan-buffers", type=int, default=2, help="spare buffers ahead of each mapped flop's scan input")
     parser.add_argument("--output", help="Tcl lists for the layout ECO")
@@ -506,7 +530,8 @@ def main():
 
     patch = read_patch(arguments.patch)
     design = Design(arguments.def_file, Library(cell_lefs(arguments.platform)))
-    mapping = Mapping(design, patch, arguments.reach, arguments.pin_registers, arguments.survey, arguments.scan_buffers)
+    mapping = Mapping(design, patch, arguments.reach, arguments.pin_registers, arguments.survey, arguments.scan_buffers,
+                      arguments.registers_at_leaves, arguments.register_spares)
     mapping.run()
     write_report(mapping, arguments, arguments.report)
     for text in mapping.findings:

@@ -3,21 +3,22 @@
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $thread_count
 
-# The patched layout is read from its DEF, since routing held nets this
-# way on the database stops the router.
+# The patched layout, with the hold buffers of the timing step, is read
+# from its DEF, since routing held nets this way on the database stops
+# the router.
 foreach lef [concat [list $TECH_LEF] $SC_LEF $ADDITIONAL_LEFS] {
     read_lef $lef
 }
-read_def $build_dir/patched.def
+read_def $build_dir/timed.def
 set block [ord::get_db_block]
 file mkdir $build_dir/reports
 
-set channel [open $build_dir/changed_nets.txt]
+set channel [open $build_dir/timed_nets.txt]
 set changed [dict create]
 set changed_plain [dict create]
 foreach name [split [string trim [read $channel]] \n] {
     if {[$block findNet $name] eq "NULL"} {
-        fail "changed net $name is missing from the patched layout"
+        fail "changed net $name is missing from the timed layout"
     }
     dict set changed $name 1
     dict set changed_plain [string map {\\ {}} $name] 1

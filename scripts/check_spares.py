@@ -297,6 +297,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--targets", default="scripts/spare_targets.toml")
     parser.add_argument("--listing", help="file for every spare cell's place and distance")
+    parser.add_argument("--used", help="spares that a metal-only change used, one a line, the name first")
     arguments = parser.parse_args()
 
     try:
@@ -309,6 +310,12 @@ def main():
         scan_enable = targets["scan"]["enable"]
         masters = read_lef(arguments.lef)
         netlist = Netlist(read_def(arguments.def_path), masters)
+        used = set()
+        if arguments.used:
+            with open(arguments.used) as source:
+                used = {line.split()[0] for line in source if line.split() and not line.startswith("#")}
+            if not used:
+                raise RuntimeError(f"{arguments.used} lists no spare")
     except (OSError, RuntimeError, KeyError, ValueError, IndexError, tomllib.TOMLDecodeError) as error:
         print(f"FAIL cannot read the inputs: {error}")
         return 1
@@ -455,7 +462,7 @@ def main():
                 if problem:
                     item.fail(f"{inst} drives {output}, {problem}")
             continue
-        if SCAN_FLOP_MASTER.match(master):
+        if SCAN_FLOP_MASTER.match(master) or inst in used:
             continue
         gates += 1
         level = "high" if master in ties["held_high"] else "low"
@@ -489,26 +496,31 @@ def main():
     flop_clock = {}
     depths = []
     stitched = 0
+    used_flops = 0
     for inst, owner in sorted(owner_of.items()):
         master = components[inst][0]
         if not SCAN_FLOP_MASTER.match(master):
             continue
+        in_use = inst in used
         net = netlist.net_of.get((inst, "D"))
         problem = tie_problem(net, "low", owner) if net else None
         if net is None:
             item.fail(f"{inst} D is open")
-        elif problem:
+        elif problem and not in_use:
             item.fail(f"{inst} D is on {net}, {problem}")
 
         # Clock
+        # A used flop has moved onto its register's gated leaf, so its clock
+        # is traced through the clock gate.
         wanted = clock_of.get(owner, clusters["clock"])
         net = netlist.net_of.get((inst, "CLK"))
-        port, path, stop = netlist.trace_back(net, False) if net else (None, [], "CLK is open")
-        if port:
+        port, path, stop = netlist.trace_back(net, in_use) if net else (None, [], "CLK is open")
+        if port and not in_use:
             flop_clock[inst] = port
             depths.append(len(path))
+        used_flops += in_use
         if port != wanted:
-            item.fail(f"{inst} CLK reaches {port or stop}, {len(path)} cell(s) back, not the ungated {wanted} tree")
+            item.fail(f"{inst} CLK reaches {port or stop}, {len(path)} cell(s) back, not the {'' if in_use else 'ungated '}{wanted} tree")
         net = netlist.net_of.get((inst, "SE"))
         port, path, stop = netlist.trace_back(net, False) if net else (None, [], "SE is open")
         if port != scan_enable:
@@ -520,7 +532,7 @@ def main():
             item.fail(f"{inst} QN is open, not on a scan chain")
             continue
         reached, others = netlist.scan_targets(net)
-        for load in others:
+        for load in others if not in_use else []:
             item.fail(f"{inst} QN loads {' '.join(load)}"
                       + (f" ({components[load[0]][0]})" if load[0] != "PIN" else "") + ", which is no scan input")
         if len(reached) != 1:
@@ -534,7 +546,45 @@ def main():
         f"{sum(1 for inst in owner_of if SCAN_FLOP_MASTER.match(components[inst][0]))} spare flops, "
         + ", ".join(f"{count} on the ungated {clock} tree" for clock, count in sorted(counts.items()))
         + (f" through {min(depths)} to {max(depths)} buffers" if depths else "")
+        + (f", {used_flops} used on a gated leaf" if used_flops else "")
         + f", {stitched} with QN on the next scan input or a scan-out gate only"))
+
+    # Used spares
+    # Each spare on the list must really serve the change: a gate with an
+    # input off the tie nets and a loaded output, a flop with D off the tie
+    # nets and QN loading more than its scan chain.
+    item = Item("used spares")
+
+    def on_tie(net):
+        drivers = netlist.drivers.get(net, [])
+        return len(drivers) == 1 and drivers[0][0] in owner_of and components[drivers[0][0]][0] in tie_masters
+
+    for inst in sorted(used):
+        if inst not in owner_of:
+            item.fail(f"{inst} is listed as used, but it is no spare of the plan")
+            continue
+        master = components[inst][0]
+        if master in tie_masters:
+            item.fail(f"{inst} is listed as used, but it is a tie cell")
+        elif SCAN_FLOP_MASTER.match(master):
+            net = netlist.net_of.get((inst, "D"))
+            if net is None or on_tie(net):
+                item.fail(f"{inst} is listed as used, but its D is {'open' if net is None else f'still on tie net {net}'}")
+            output = netlist.net_of.get((inst, "QN"))
+            if output is None or not netlist.scan_targets(output)[1]:
+                item.fail(f"{inst} is listed as used, but its QN loads nothing beside its scan chain")
+        else:
+            nets = [netlist.net_of.get((inst, pin)) for pin in netlist.signal_pins(inst, "INPUT")]
+            if all(net is None or on_tie(net) for net in nets):
+                item.fail(f"{inst} is listed as used, but every input is open or still on a tie net")
+            for pin in netlist.signal_pins(inst, "OUTPUT"):
+                net = netlist.net_of.get((inst, pin))
+                if net is None or not netlist.loads.get(net):
+                    item.fail(f"{inst} is listed as used, but its output {pin} drives nothing")
+    kinds = Counter(short(components[inst][0]) for inst in used if inst in components)
+    if used:
+        results.append(item.report(
+            f"{len(used)} spares listed as used: " + ", ".join(f"{master} {count}" for master, count in sorted(kinds.items()))))
 
     # Scan chains
     item = Item("scan chains")
@@ -648,7 +698,7 @@ def main():
     table = defaultdict(Counter)
     for inst, owner in owner_of.items():
         master = components[inst][0]
-        if master in tie_masters:
+        if master in tie_masters or inst in used:
             continue
         place = netlist.centre(inst)
         if place is None:
@@ -680,7 +730,7 @@ def main():
             item.fail(f"{setting['unit']} has {count} {setting['clock']} spare flops within {reach} um, "
                       f"at least {wanted} wanted")
     results.append(item.report(
-        f"{len(bins)} units, spares within {reach} um, spare flops in reach: " + ", ".join(flop_figures)))
+        f"{len(bins)} units, {'free ' if used else ''}spares within {reach} um, spare flops in reach: " + ", ".join(flop_figures)))
 
     return 0 if all(results) else 1
 
