@@ -157,13 +157,16 @@ doc-units-picture: $(FLOW_DIR)/placed.def
 # Sign-off reads the synthesized netlist, the final DEF and the GDS, holds
 # the committed views to those that make views builds, and runs for about
 # 30 minutes for each release. Its reports are in build/signoff. The
-# released layouts must also equal the release notes' checksums.
-# RECORD=1 renews the four releases' rows of runs/signoff.csv.
+# released layouts must also equal the release notes' checksums, and
+# release 2.2's masks may differ from release 2.1's on metal layers alone.
+# RECORD=1 renews the five releases' rows of runs/signoff.csv.
 signoff: $(FLOW_DIR)/final.gds $(ECO_FLOW)/final.gds
 	$(MAKE) compact-gds
 	$(MAKE) spares-gds
-	$(MAKE) views compact-views spares-views
+	$(MAKE) seq-gds
+	$(MAKE) views compact-views spares-views seq-views
 	$(MAKE) check-release-checksums
+	$(MAKE) seq-masks
 	signoff run signoff/orpiment_gob.toml $(if $(RECORD),--record)
 	$(MAKE) own-checks
 	signoff run signoff/orpiment_gob_eco.toml $(if $(RECORD),--record)
@@ -172,6 +175,8 @@ signoff: $(FLOW_DIR)/final.gds $(ECO_FLOW)/final.gds
 	$(MAKE) compact-own-checks
 	signoff run signoff/orpiment_gob_spares.toml $(if $(RECORD),--record)
 	$(MAKE) spares-own-checks
+	signoff run signoff/orpiment_gob_seq.toml $(if $(RECORD),--record)
+	$(MAKE) seq-own-checks
 
 # The project's own checks of the targets that sign-off does not measure,
 # on the final netlist
@@ -802,9 +807,12 @@ $(SEQ_PATCH): $(SEQ_LOGIC) FORCE
 # aim them at the port buffers, over 40 um from every leaf of the index
 # gate. The mapping aims them at the nearest leaf instead, and takes their
 # flops from the gather's register group, which sits beside those leaves
-# and holds the buffers for their scan inputs.
+# and holds the buffers for their scan inputs. The gates are aimed by
+# their new nets alone. The reset net's own BUFx4 then carries it the
+# 90 um to the east edge, where an INVx1 halfway along had cost 44 ps of
+# setup at SS (run record Sequence number in metal).
 ifeq ($(SPARE_ECO_DIR),$(SEQ_FLOW))
-SPARE_ECO_MAP_OPTIONS := --registers-at-leaves --register-spares 'spare_gather_*'
+SPARE_ECO_MAP_OPTIONS := --registers-at-leaves --register-spares 'spare_gather_*' --aim-at-new-nets
 endif
 
 .PHONY: seq-patch
@@ -950,7 +958,7 @@ doc-seq-picture:
 # The sums of every release's files are committed in the release notes.
 # make signoff compares the rebuilt releases with them.
 RELEASE_NOTES := doc/release_checksums.rst
-RELEASE_FOLDERS := 1.0=$(FLOW_DIR) 1.1=$(ECO_FLOW) 2.0=$(COMPACT_FLOW) 2.1=$(SPARES_FLOW)
+RELEASE_FOLDERS := 1.0=$(FLOW_DIR) 1.1=$(ECO_FLOW) 2.0=$(COMPACT_FLOW) 2.1=$(SPARES_FLOW) 2.2=$(SEQ_FLOW)
 # Releases whose sums are committed
 CHECKSUM_RELEASES ?= 1.0 1.1 2.0 2.1
 checksum_folders = $(filter $(addsuffix =%,$(CHECKSUM_RELEASES)),$(RELEASE_FOLDERS))

@@ -99,7 +99,7 @@ def heap_entries(names, place, free, mapping):
 
 class Mapping:
     def __init__(self, design, patch, reach, pin_registers, survey, scan_buffer_count, registers_at_leaves=False,
-                 register_spares=None):
+                 register_spares=None, aim_at_new_nets=False):
         self.design = design
         self.library = design.library
         self.patch = patch
@@ -117,6 +117,7 @@ class Mapping:
         self.scan_buffer_count = scan_buffer_count
         self.registers_at_leaves = registers_at_leaves
         self.register_spares = register_spares
+        self.aim_at_new_nets = aim_at_new_nets
         self.groups = None
         self.findings = []
         self.spare = {}
@@ -143,6 +144,8 @@ class Mapping:
                 driver, driver_pin = rest
                 if driver not in self.design.location:
                     self.fail(f"{cell}/{pin} reads {driver}/{driver_pin}, which the layout lacks")
+                    continue
+                if self.aim_at_new_nets:
                     continue
                 key = ("existing", self.design.net_of.get((driver, driver_pin), driver))
                 members.setdefault(key, [("layout", driver)]).append(("patch", cell))
@@ -521,6 +524,8 @@ def main():
     parser.add_argument("--pin-registers", action="store_true", help="aim each register at its namesake in the layout")
     parser.add_argument("--registers-at-leaves", action="store_true",
                         help="aim each register that --pin-registers does not place at the nearest leaf of its clock gate")
+    parser.add_argument("--aim-at-new-nets", action="store_true",
+                        help="aim cells by their new nets alone, so that an existing net's own driver carries it to them")
     parser.add_argument("--register-spares", help="pattern of the spare flops that registers may take, such as a register group's")
     parser.add_argument("--survey", action="store_true", help="list what cannot be mapped instead of stopping")
     parser.add_argument("--scan-buffers", type=int, default=2, help="spare buffers ahead of each mapped flop's scan input")
@@ -531,7 +536,7 @@ def main():
     patch = read_patch(arguments.patch)
     design = Design(arguments.def_file, Library(cell_lefs(arguments.platform)))
     mapping = Mapping(design, patch, arguments.reach, arguments.pin_registers, arguments.survey, arguments.scan_buffers,
-                      arguments.registers_at_leaves, arguments.register_spares)
+                      arguments.registers_at_leaves, arguments.register_spares, arguments.aim_at_new_nets)
     mapping.run()
     write_report(mapping, arguments, arguments.report)
     for text in mapping.findings:
