@@ -177,6 +177,7 @@ signoff: $(FLOW_DIR)/final.gds $(ECO_FLOW)/final.gds
 	$(MAKE) spares-own-checks
 	signoff run signoff/orpiment_gob_seq.toml $(if $(RECORD),--record)
 	$(MAKE) seq-own-checks
+	$(MAKE) check-spare-patch-cases check-spare-timing-cases check-seq-masks-case
 
 # The project's own checks of the targets that sign-off does not measure,
 # on the final netlist
