@@ -784,3 +784,71 @@ moves. Its sign-off holds it to release 2.1's final layout with ``[frozen]`` kee
 layers, ports, pins, pin order, outline, and M1 on every net that it does not rewire, and with no
 cell added or moved. The run record Spare ECO rehearsal describes a rehearsal of this flow on
 release 2.1.
+
+Release 2.2
+===========
+
+Release 2.2 is release 2.1 with the index beat's sequence number in bits [127:124] of
+``m_index_tdata`` (the document Orpiment-GOB interface, section Sequence number). It is made in
+metal alone on release 2.1's layout: the base layers, the cell places, the fill, the supply grid,
+the pins, the pin order and the outline are release 2.1's, and its LEF abstract is byte for byte
+release 2.1's. A production run that has release 2.1's base masks takes release 2.2 with new
+masks for M2 to M7 and V1 to V6 only. The mask comparison (``make seq-masks``, run record Sequence
+number in metal) finds every other layer equal to release 2.1's, M1 and the supply layers from V7
+up included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.1
+     - Release 2.2
+   * - Outline, pins, supply pins, reserved M7 tracks
+     - as in the section Release 2.0
+     - the same
+   * - LEF abstract
+     - ``views/release-2.1/orpiment_gob.lef``
+     - ``views/release-2.2/orpiment_gob.lef``, the same bytes
+   * - Liberty models
+     - ``views/release-2.1/``
+     - ``views/release-2.2/orpiment_gob_ss.lib`` and ``orpiment_gob_ff.lib``
+   * - ``m_index_tdata[127:124]``
+     - tied low, no timing arc
+     - from registers on ``clk``, 322 to 366 ps after the ``clk`` pin at SS
+   * - ``clk`` insertion at SS, least and most, and mean arrival
+     - 160.0, 200.9 ps, 178.2 ps
+     - 160.1, 200.9 ps, 178.2 ps
+   * - ``clk`` insertion at FF, least and most, and mean arrival
+     - 97.8, 125.5 ps, 108.6 ps
+     - 98.1, 125.5 ps, 108.6 ps
+   * - ``pclk`` insertion at SS and FF
+     - as in the section Release 2.1
+     - the same
+   * - Drop inside the block, worst rail
+     - 1.77% on VSS, 1.43% on VDD
+     - 1.77% (12.4 mV) on VSS, 1.43% on VDD
+   * - Hold at FF left to the top level
+     - +10.7 ps
+     - +10.7 ps
+
+The four bits now toggle, once for each index beat, and their arcs fall under the east edge's
+420 ps output budget like every other bit of the stream. A packer that read them as 0 must now
+ignore them or check the count. Nothing else changes at the chip top: the other 124 bits, the
+cycle of every beat, the beam stream, the APB registers and ``pclk`` are as in release 2.1.
+
+Release 2.2's figures come from a whole sign-off run on the working build at commit 7710e5b. ``make seq-views`` builds its GDS, netlists, SPEF
+and integration constraints into ``build/seq/flow/views``, and ``make seq-copy-views`` first
+compares the abstract with release 2.1's byte for byte. Its sign-off configuration is
+``signoff/orpiment_gob_seq.toml``.
+
+Spares left
+-----------
+
+Release 2.2 used 23 of release 2.1's 1,545 spares: four flops and four buffers of the gather's
+register group (two buffers ahead of the scan inputs of two of the moved flops), 14 gates of
+clusters c34, c35 and c40, and a buffer of cluster c40 as a hold buffer on a free flop's scan
+input. The tie
+cell of ``m_index_tdata[127:124]`` is left with no load. Every other spare is free and held to the
+plan by the spare check, which reads the list of used spares (``build/seq/flow/used_spares.txt``).
+A later change maps onto release 2.2's layout as it did onto release 2.1's, and the gather keeps
+20 free flops of its group and 107 free ``clk`` spare flops within 25 um.

@@ -73,11 +73,36 @@ an OA22 as an OAI22 and an inverter), which the change's netlist must do before 
 the mapping takes cells one for one. Written so, the 13 cells become 31 spare gates (nine NAND2,
 twelve inverters, seven NOR2 and three OAI22) near the scheduler, where they sit.
 
+Synthesized onto the spare functions
+------------------------------------
+
+For release 2.2 the probe was run again the way a real change is made (``make spare-probe``):
+``flow/spare_cone.py`` writes release 1.1's patch as a module, each cell from its Liberty function,
+with the 33 existing nets that it reads as inputs, the 44 registers under their names and the 22
+changed ports as outputs. Synthesis then maps it with only the spare functions allowed, as for
+release 2.2's own logic, and ``flow/spare_patch.py`` binds the result to release 2.1's netlist. The
+patch came out at 127 cells, 44 flops and 83 gates, and every one maps within 25 um:
+
+.. code-block:: text
+
+   kind     cells mapped  free  min um mean um  max um
+   AO22         1      1    73     6.2     6.2     6.2
+   INV         48     48   372     1.1    13.6    24.9
+   NAND2        4      4   146     9.5    10.3    10.8
+   NOR2        26     26   186     0.1     3.6     9.0
+   OAI22        4      4    73     6.4    14.0    21.1
+   SDFH        44     44   153     0.4     4.5    13.8
+
+The 23 cells of the scheduler's side (the 13 of other functions and 10 of spare functions) became
+17 spare gates, which lie at most 21.1 um from their aimed places, fewer than the 31 worked out by
+hand for the 13 cells alone. Five inverters sit at 24.9 um, just inside the reach. A throwaway run of
+5,000 random input vectors found no difference between the patch and its resynthesized form; that
+comparison is not part of the target.
+
 What the probe does not show
 ----------------------------
 
 The probe maps cells only. It does not lay out or time the change: the rehearsal (record Spare ECO
 rehearsal) does that for a small one. The aimed places come from release 2.1, which already holds
-the change, so a change elsewhere meets only the clusters and groups near it. The count of about
-31 gates for the 13 cells was worked out by hand, and whether the spares near the scheduler hold
-them was not mapped.
+the change, so a change elsewhere meets only the clusters and groups near it. The whole cone is
+synthesized again, not only the 13 cells, so the mapped patch is not the one release 1.1 laid out.

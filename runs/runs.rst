@@ -367,6 +367,46 @@ One row for each run that decided something. Timing is in ps: setup at SS in fun
      - 0
      - 0 cells added, 2 moved by name, 27 nets rerouted
      - Spare ECO rehearsal
+   * - capacity probe, release 1.1's patch synthesized onto the spare functions
+     - 60c385e
+     - mapping of release 1.1's patch
+     -
+     -
+     -
+     -
+     -
+     - 127 of 127 cells on spares within 25 um
+     - Spare capacity probe
+   * - release 2.2, first layout, reset inverter halfway to its loads
+     - 60c385e
+     - metal-only ECO, final netlist
+     - +9.2 (flow)
+     - 0
+     - +12.0
+     - 0
+     - 6 markers
+     - 18 cells on spares and 5 buffers, 38 nets rerouted
+     - Sequence number in metal
+   * - release 2.2, first layout, whole sign-off
+     - 60c385e
+     - sign-off, frozen except and record failed
+     - +32.2
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 0 cells added or moved, 38 nets rerouted
+     - Sequence number in metal
+   * - release 2.2, gates aimed by their new nets, whole sign-off
+     - 7710e5b
+     - sign-off, record failed
+     - +58.5
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 0 cells added or moved, 38 nets rerouted
+     - Sequence number in metal
 
 Until the record Flow timing against sign-off, and the ECO stage, the router's own timer read
 setup about 50 ps worse than sign-off on the routed layouts, and hold within about 1 ps. Since

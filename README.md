@@ -25,7 +25,26 @@ below in its routed layout (`flow/spares_picture.py`, `make doc-spares-picture`)
 
 ![Release 2.1's spare cells](doc/spares.png)
 
+Release 2.2 numbers the index beats, a change made in metal alone on 23 of release 2.1's spares,
+drawn with its rewired nets from its routed layout (`flow/seq_picture.py`, `make doc-seq-picture`).
+
+![Release 2.2's change on release 2.1's spares](doc/seq.png)
+
 ## Status
+
+**Release 2.2**, the index beat's sequence number, is built but not yet signed off. Bits [127:124] of every index
+beat, 0 until release 2.1, carry a count modulo 16 of the index beats formed since the last core
+reset (`doc/interface.rst`, section Sequence number). It is the first change made in metal alone
+on release 2.1: its RTL, model and testbench are patches in `eco/seq` on top of release 1.1's
+patched tree, the count's own logic (4 flops, 14 gates) is synthesized onto the spare functions and
+mapped onto release 2.1's spares within 25 um, with its reset taken from the gather's reset net as
+it stands, and only the 38 changed nets are routed, with every other wire held. No cell is added,
+moved or renamed, and the base layers, fill, supply grid, pins and outline are release 2.1's. The
+mask comparison with release 2.1 (`make seq-masks`) finds M2 to M7 and V1 to V6 changed and every
+other layer the same, M1 included, and the LEF abstract is byte for byte release 2.1's (record
+Sequence number in metal). A whole sign-off of its layout (`signoff/orpiment_gob_seq.toml`) on the working
+build at commit 7710e5b passed every check but `record`, which needs the row that `make signoff
+RECORD=1` writes, and the figures of its column below come from that run.
 
 **Release 2.1**, release 2.0 with spare cells for metal-only changes, is signed off (tag `v2.1`).
 It is release 2.0's function, outline, pins and pin order, laid out again with 1,545 spare cells
@@ -132,34 +151,54 @@ outline is core 202.824 by 135.540 um and die 207.144 by 139.860 um. Every row o
 review (`doc/design_review.rst`) names the test or run that covers it, rows E1 to E7 those of
 release 1.1.
 
-`make views`, `make eco-views`, `make compact-views` and `make spares-views` build the hand-off views of each release
+`make views`, `make eco-views`, `make compact-views`, `make spares-views` and `make seq-views` build the hand-off views of each release
 (GDS, LEF abstract, Liberty at SS and FF, netlists, SPEF and the integration constraints). The LEF
 of releases 1.0 and 1.1 is the same and is committed once under `views/`, release 1.0's Liberty
 files beside it and release 1.1's under `views/release-1.1/`. Release 2.0's LEF and Liberty files
-are under `views/release-2.0/`, and release 2.1's under `views/release-2.1/` (its LEF is release
-2.0's). Sign-off holds every committed view equal to a fresh build. `doc/release_checksums.rst`
+are under `views/release-2.0/`, release 2.1's under `views/release-2.1/` (its LEF is release
+2.0's), and release 2.2's under `views/release-2.2/` (its LEF is release 2.1's). Sign-off holds every committed view equal to a fresh build. `doc/release_checksums.rst`
 gives the SHA-256 of each release's synthesized netlist, final DEF, final netlist and GDS.
 `doc/integration.rst` is written for the team that places the block, with sections on what
-releases 1.1, 2.0 and 2.1 change (for 2.0: the outline, the IQ pins 10.224 um lower, the south pins'
+releases 1.1, 2.0, 2.1 and 2.2 change (for 2.0: the outline, the IQ pins 10.224 um lower, the south pins'
 new places, the drop and the insertion delays; for 2.1: the new insertion delays, the spare list
-and how a metal-only change is asked for and delivered).
+and how a metal-only change is asked for and delivered; for 2.2: the masks that change, the four
+outputs' new arcs and the spares left).
 
 What stays open or unchecked:
 
+- Release 2.2's testbench carries the beat count with the queues when it joins two models (review
+  row S2), but with this RTL no committed run makes a joined model decide an outcome before a core
+  reset clears both counts, so a fault in that copy would go unseen. Its bad patch in which a
+  core reset leaves the number alone is caught because the count before each reset is not 15; a
+  changed stimulus could hit the one case in 16 where it is.
+- The timing step before routing estimates the changed nets from placement. On the first layout
+  it read the reset path 7 ps better than the routed result, and it asks for no setup margin, so
+  sign-off is the judge of setup. The two spare buffers ahead of a moved flop's scan input follow
+  the rehearsal's rule, which assumed gated leaves later than ungated ones; in release 2.2 they are
+  earlier, and a hold buffer went on the next flop's scan input instead.
+- Release 2.2's `[frozen]` exception list (the 37 nets whose M1 the new vias change) is copied from
+  the ECO's run into `signoff/orpiment_gob_seq.toml`. Its final database is read back from the DEF,
+  so it lacks release 2.1's dont_touch marks on the spares; a later change made from release 2.2's
+  database must set them again. The spare patch step refuses constants: a change that needs one
+  would have to be bound to spare tie nets, which is not written.
+- The mask comparison judges the base layers only; the metal layers are reported, and held to
+  release 2.1 net by net by the held-wire comparison and sign-off's frozen check.
 - Release 2.1's metal-only ECO rehearsal is open on its `cells_moved` goal, as above. It moved
   seven cells; changed ports, several registers at once and a change on `pclk` were not laid out,
   the changed tie and clock nets are routed again whole, the router's stop on a pin without access
-  is not retried, the mapping weighs distance and not timing, and the two spare buffers ahead of a
-  moved flop's scan input rest on this one rehearsal's hold figures (record Spare ECO rehearsal).
+  is not retried, and the mapping weighs distance and not timing, which only the timing step after
+  it checks (record Spare ECO rehearsal).
 - A metal-only change holds M1 only outside the nets it rewires: every pin is on M1, and the new
   vias' M1 enclosures reach past the 18 nm pin bars.
-- Of release 1.1's 134 cells, the 13 of functions that no spare has (AND2, AND3, AND4, OR2, OR3,
-  OA22) must be written in spare functions before the mapping, which takes cells one for one; that
-  they would fit the spares near the scheduler was worked out, not mapped.
+- The capacity probe now synthesizes release 1.1's patch onto the spare functions, and all 127
+  cells of the result map within 25 um, five inverters at 24.9 um. The registers are still aimed
+  at their namesakes in release 2.1, which already holds that change, so the places are those of
+  a layout built for it.
 - The spare check counts a unit's cells by their names, which synthesis keeps mostly on registers,
   so a unit's reach is that of its flops. It reads the plan's counts from
-  `scripts/spare_targets.toml`, which repeats `flow/spares.tcl`, and it holds only unused spares:
-  after a metal-only change the used spares fail it.
+  `scripts/spare_targets.toml`, which repeats `flow/spares.tcl`. After a change it takes the
+  list of used spares that the ECO writes; the bad input of that list (`make
+  check-spares-used-case`) needs a layout of a change, so it runs in `make signoff`, not in CI.
 - Spare flops are not kept from repair (the tree builder stops on a kept flop); the spare check
   shows they kept their cells. The 153 spare flops on ungated trees raise the idle share to 7.8%
   (release 2.0: 6.3%) and lower the gated share to 96.4%, and the `pclk` tree is 19 ps later.
@@ -222,31 +261,32 @@ all three layouts and ran the own checks on each. Release 2.1's column comes fro
 RECORD=1` of commit 6c6e690 in a clean clone, which rebuilt all four layouts and ran the own checks
 on each, and its last two rows from `make spare-probe` and `make spare-signoff` on that layout.
 
-| target | specification | release 1.0 | release 1.1 | release 2.0 | release 2.1 | source |
-|---|---|---|---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 941 ps | +53.3 ps (func), +1,579 ps (shift at 10 ns) | the same | +56.4 ps (func), +1,505 ps (shift) | +58.5 ps (func), +1,480 ps (shift) | sign-off slack |
-| hold at SS, TT and FF, 8 ps uncertainty | met | +29.3 / +19.6 / +10.5 ps in both modes | +29.3 / +19.6 / +10.4 ps | +27.8 / +17.4 / +10.7 ps in both modes (goal at FF: at least +10) | +31.1 / +18.1 / +10.7 ps in both modes (goal at FF: at least +10) | sign-off slack |
-| APB clock, asynchronous | 100 MHz | met in both modes; every crossing has its scheme | the same | the same | the same | sign-off slack, crossings |
-| modes | functional and scan shift at 100 MHz | both timed at SS, TT and FF | the same | the same | the same | sign-off corners |
-| west, east and south port budgets | 380 ps, 420 ps, 4 ns | in the SDC from the mean clock arrival; port skew 11 ps (func), 16 ps (shift) | port skew 13 ps (func), 16 ps (shift) | port skew 10 ps (func), 16 ps (shift) | port skew 9 ps (func), 12 ps (shift) | sign-off sdc, clocks |
-| clock tree | built, sharp edges | latency 210 ps mean at SS, skew 28 ps, slew 28 ps; balanced after the macros, chains stitched along its leaves | the same; new flops on their registers' leaves | latency 215 ps mean at SS, skew 31 ps, slew 33 ps | latency 203 ps mean at SS, skew 25 ps; spare flops on the ungated trees | sign-off clocks |
-| outline | about 1.5:1, 52% starting utilization | core 202.824 x 135.540 um (1.50:1), 52.0% at the floorplan, 56.4% routed; die 28,971 um2 against the goal of 28,972 | the same outline, 56.4% routed | core 168.588 x 125.280 um (1.35:1), 67.8% at the floorplan, 73.1% routed; die 22,409 um2 against the goal of 22,500 | release 2.0's outline; 67.1% at the floorplan, 73.6% routed; die 22,409 um2 | floorplan report, sign-off placement |
-| signal layers | M1 to M7, one M7 track in three kept free | met; 3,169 M7 positions, every third reserved | the same | met; 2,634 M7 positions, every third reserved | the same as release 2.0 | `make check-floorplan`, sign-off routing |
-| power grid | M8 and M9 | M9 straps are the supply pins; M8/M9 mesh over M7 straps, M2 rails, bank grids | the same | the same grid; 34 M9 straps of each net | release 2.0's grid | `flow/pdn.tcl` |
-| static IR drop | at most 3% per rail | 1.72% (12.0 mV) on VSS, 1.48% on VDD, estimate | the same | 1.81% (12.7 mV) on VSS, 1.43% on VDD, estimate | 1.77% (12.4 mV) on VSS, 1.43% on VDD, estimate | sign-off ir |
-| SLVT share | at most 25% of cells | 23.5% (13,103 of 55,864) | 23.4% | 23.0% (12,724 of 55,368) | 20.4% (11,522 of 56,424) | `make check-vt` |
-| idle power | at most 14% of full load (TT) | 6.1% (1.77 of 28.98 mW of standard cells) | 6.1% | 6.3% (1.79 of 28.57 mW) | 7.8% (2.25 of 28.81 mW) | `make check-power` |
-| a third of groups enabled | at most 45% of full load | 40.9% (11.86 mW) | 40.9% | 41.0% (11.72 mW) | 42.0% (12.10 mW) | `make check-power` |
-| clock gating | at least 92% of flops | 97.8% (10,872 of 11,121) | 97.8% | 97.8% (10,916 of 11,165) | 96.4% (10,916 of 11,318; 153 spare flops ungated) | `make check-gating` |
-| full scan | every flop but the synchronizers' | 11,105 scan flops in 16 chains, all shifted | 11,149, all shifted | 11,149, all shifted | 11,302, all shifted, 153 spare flops among them | `make check-scan-shift` |
-| throughput | at least 66.0 subcarriers/us | 66.42 | 66.42 | 66.42 | 66.42 | testbench workload run |
-| size | about 52,000 cells | 44,585 logic cells after synthesis; 55,864 placed, with 3,586 hold buffers | 44,615 after synthesis of the patched RTL; 55,998 placed | 44,615 after synthesis; 55,368 placed, with 3,865 hold buffers | 44,615 after synthesis; 56,424 placed, with 1,545 spares and 2,850 hold buffers | sign-off size, placement |
-| DRC, LVS, routing | clean | 0 DRC violations, LVS pass, 0 router violations | the same | the same | the same | sign-off drc, lvs, routing |
-| hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | `make views`; LEF and Liberty committed and rebuilt equal; models never read better than the block | `make eco-views`; the same LEF, Liberty with the new bits' arcs | `make compact-views`; LEF and Liberty in `views/release-2.0/`, rebuilt equal; models never read better than the block | `make spares-views`; release 2.0's LEF byte for byte, Liberty in `views/release-2.1/`, rebuilt equal; models never read better than the block | sign-off rebuilt, `make check-view-timing`, `check-view-lef` |
-| function | testbench, coverage, mutants | 10 runs pass on RTL and netlists; 100% lines, 99.6% branches; mutants 93% and 95% | 11 runs, rank_power added; the same coverage and mutant scores | the same runs, coverage and mutant scores as release 1.1 | the same as release 2.0 | sign-off bench, gatesim, coverage, mutants |
-| ECO (release 1.1) | no start cell moved, fewer than 300 cells added, setup and hold as release 1.0 | | 0 moved, 134 added, 238 nets rerouted (limit 242) |  |  | sign-off frozen, goals |
-| spare cells (release 2.1) | spares for metal-only changes, held to their plan | | | | 1,545 in 73 clusters and 4 groups, all tied and unloaded, no cell more than 14.4 um from a cluster; 121 of release 1.1's 134 cells map within 25 um, 13 have no spare function | `make check-spares`, `make spare-probe` |
-| metal-only ECO rehearsal (release 2.1) | no cell added or moved, every other wire held | | | | 0 added, none moved in place (2 names exchanged), 27 nets rerouted, all 59,645 other nets unchanged; sign-off open on `cells_moved` | `make spare-signoff`, held-wire comparison |
+| target | specification | release 1.0 | release 1.1 | release 2.0 | release 2.1 | release 2.2 | source |
+|---|---|---|---|---|---|---|---|
+| core clock, setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 941 ps | +53.3 ps (func), +1,579 ps (shift at 10 ns) | the same | +56.4 ps (func), +1,505 ps (shift) | +58.5 ps (func), +1,480 ps (shift) | +58.5 ps (func), +1,480 ps (shift) | sign-off slack |
+| hold at SS, TT and FF, 8 ps uncertainty | met | +29.3 / +19.6 / +10.5 ps in both modes | +29.3 / +19.6 / +10.4 ps | +27.8 / +17.4 / +10.7 ps in both modes (goal at FF: at least +10) | +31.1 / +18.1 / +10.7 ps in both modes (goal at FF: at least +10) | +31.2 / +18.1 / +10.7 ps in both modes (goal at FF: at least +10) | sign-off slack |
+| APB clock, asynchronous | 100 MHz | met in both modes; every crossing has its scheme | the same | the same | the same | the same | sign-off slack, crossings |
+| modes | functional and scan shift at 100 MHz | both timed at SS, TT and FF | the same | the same | the same | the same | sign-off corners |
+| west, east and south port budgets | 380 ps, 420 ps, 4 ns | in the SDC from the mean clock arrival; port skew 11 ps (func), 16 ps (shift) | port skew 13 ps (func), 16 ps (shift) | port skew 10 ps (func), 16 ps (shift) | port skew 9 ps (func), 12 ps (shift) | port skew 9 ps (func), 12 ps (shift); `m_index_tdata[127:124]` now timed from `clk` | sign-off sdc, clocks |
+| clock tree | built, sharp edges | latency 210 ps mean at SS, skew 28 ps, slew 28 ps; balanced after the macros, chains stitched along its leaves | the same; new flops on their registers' leaves | latency 215 ps mean at SS, skew 31 ps, slew 33 ps | latency 203 ps mean at SS, skew 25 ps; spare flops on the ungated trees | latency 203 ps mean at SS, skew 25 ps; four used spare flops moved onto the index gate's leaves | sign-off clocks |
+| outline | about 1.5:1, 52% starting utilization | core 202.824 x 135.540 um (1.50:1), 52.0% at the floorplan, 56.4% routed; die 28,971 um2 against the goal of 28,972 | the same outline, 56.4% routed | core 168.588 x 125.280 um (1.35:1), 67.8% at the floorplan, 73.1% routed; die 22,409 um2 against the goal of 22,500 | release 2.0's outline; 67.1% at the floorplan, 73.6% routed; die 22,409 um2 | release 2.1's outline and cells, 73.6% routed; die 22,409 um2 | floorplan report, sign-off placement |
+| signal layers | M1 to M7, one M7 track in three kept free | met; 3,169 M7 positions, every third reserved | the same | met; 2,634 M7 positions, every third reserved | the same as release 2.0 | the same as release 2.1; the change routed on M2 to M7 | `make check-floorplan`, sign-off routing |
+| power grid | M8 and M9 | M9 straps are the supply pins; M8/M9 mesh over M7 straps, M2 rails, bank grids | the same | the same grid; 34 M9 straps of each net | release 2.0's grid | release 2.1's grid, unchanged | `flow/pdn.tcl` |
+| static IR drop | at most 3% per rail | 1.72% (12.0 mV) on VSS, 1.48% on VDD, estimate | the same | 1.81% (12.7 mV) on VSS, 1.43% on VDD, estimate | 1.77% (12.4 mV) on VSS, 1.43% on VDD, estimate | 1.77% (12.4 mV) on VSS, 1.43% on VDD, estimate | sign-off ir |
+| SLVT share | at most 25% of cells | 23.5% (13,103 of 55,864) | 23.4% | 23.0% (12,724 of 55,368) | 20.4% (11,522 of 56,424) | 20.4% (11,522 of 56,424) | `make check-vt` |
+| idle power | at most 14% of full load (TT) | 6.1% (1.77 of 28.98 mW of standard cells) | 6.1% | 6.3% (1.79 of 28.57 mW) | 7.8% (2.25 of 28.81 mW) | 7.8% (2.24 of 28.81 mW) | `make check-power` |
+| a third of groups enabled | at most 45% of full load | 40.9% (11.86 mW) | 40.9% | 41.0% (11.72 mW) | 42.0% (12.10 mW) | 42.0% (12.10 mW) | `make check-power` |
+| clock gating | at least 92% of flops | 97.8% (10,872 of 11,121) | 97.8% | 97.8% (10,916 of 11,165) | 96.4% (10,916 of 11,318; 153 spare flops ungated) | 96.5% (10,920 of 11,318; the four used spare flops gated) | `make check-gating` |
+| full scan | every flop but the synchronizers' | 11,105 scan flops in 16 chains, all shifted | 11,149, all shifted | 11,149, all shifted | 11,302, all shifted, 153 spare flops among them | 11,302, all shifted, the four moved flops among them | `make check-scan-shift` |
+| throughput | at least 66.0 subcarriers/us | 66.42 | 66.42 | 66.42 | 66.42 | 66.42 | testbench workload run |
+| size | about 52,000 cells | 44,585 logic cells after synthesis; 55,864 placed, with 3,586 hold buffers | 44,615 after synthesis of the patched RTL; 55,998 placed | 44,615 after synthesis; 55,368 placed, with 3,865 hold buffers | 44,615 after synthesis; 56,424 placed, with 1,545 spares and 2,850 hold buffers | 45,188 logic cells after synthesis of the new tree; release 2.1's 56,424 placed cells, none added | sign-off size, placement |
+| DRC, LVS, routing | clean | 0 DRC violations, LVS pass, 0 router violations | the same | the same | the same | the same | sign-off drc, lvs, routing |
+| hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | `make views`; LEF and Liberty committed and rebuilt equal; models never read better than the block | `make eco-views`; the same LEF, Liberty with the new bits' arcs | `make compact-views`; LEF and Liberty in `views/release-2.0/`, rebuilt equal; models never read better than the block | `make spares-views`; release 2.0's LEF byte for byte, Liberty in `views/release-2.1/`, rebuilt equal; models never read better than the block | `make seq-views`; release 2.1's LEF byte for byte, Liberty in `views/release-2.2/`, rebuilt equal; models never read better than the block | sign-off rebuilt, `make check-view-timing`, `check-view-lef` |
+| function | testbench, coverage, mutants | 10 runs pass on RTL and netlists; 100% lines, 99.6% branches; mutants 93% and 95% | 11 runs, rank_power added; the same coverage and mutant scores | the same runs, coverage and mutant scores as release 1.1 | the same as release 2.0 | 12 runs, sequence added; the same coverage; mutants 97% and 95% | sign-off bench, gatesim, coverage, mutants |
+| ECO (release 1.1) | no start cell moved, fewer than 300 cells added, setup and hold as release 1.0 | | 0 moved, 134 added, 238 nets rerouted (limit 242) |  |  |  | sign-off frozen, goals |
+| spare cells (release 2.1) | spares for metal-only changes, held to their plan | | | | 1,545 in 73 clusters and 4 groups, all tied and unloaded, no cell more than 14.4 um from a cluster; 121 of release 1.1's 134 cells map within 25 um, 13 have no spare function; synthesized onto the spare functions, all 127 cells map | 23 used and listed, the other 1,522 held to the plan | `make check-spares`, `make spare-probe` |
+| metal-only ECO rehearsal (release 2.1) | no cell added or moved, every other wire held | | | | 0 added, none moved in place (2 names exchanged), 27 nets rerouted, all 59,645 other nets unchanged; sign-off open on `cells_moved` |  | `make spare-signoff`, held-wire comparison |
+| metal-only change (release 2.2) | no cell added or moved, base layers, fill and every other wire kept | | | | | 0 added, 0 moved, 0 renamed, 38 nets rerouted, all 59,645 other nets unchanged; masks M2 to M7 and V1 to V6 changed, every other layer the same | sign-off frozen, goals, `make seq-masks`, held-wire comparison |
 
 ## Building and testing
 
@@ -262,9 +302,14 @@ CI (`.ci/run`) then runs the flow through the clock tree (`make ci-flow`), prove
 netlist equal to the RTL (`make check-equivalence`), runs `signoff run --early` on the placed DEF
 and holds the design with its stitched chains to the floorplan targets (`make check-floorplan`,
 and `make check-floorplan-case`, which must fail on a pin placed on the wrong edge). Last it makes
-release 1.1's patched tree (`make eco-tree`), runs the same sign-off groups on it with
-`signoff/orpiment_gob_eco.toml`, and runs its testbench on four bad patches, each of which must
-fail (`make check-eco-bench-cases`). For releases 2.0 and 2.1 it runs release 2.1's flow through
+release 1.1's patched tree (`make eco-tree`) and runs its testbench on four bad patches, each of
+which must fail (`make check-eco-bench-cases`). It then makes release 2.2's tree (`make seq-tree`),
+runs the same sign-off groups on it with `signoff/orpiment_gob_seq.toml`, runs its testbench on
+four bad patches (`make check-seq-bench-cases`), and runs the patch steps of the metal-only change
+on four bad inputs (`make check-spare-patch-*`). Release 2.2's tree is release 1.1's with the
+sequence number patched in, so release 1.1's own sign-off groups, which took almost five minutes,
+moved to `make signoff`, where release 1.1's whole sign-off runs them, and CI stays near 25
+minutes. For releases 2.0 and 2.1 it runs release 2.1's flow through
 the clock tree (`make spares-cts`), whose floorplan, macro, pin and grid steps are release 2.0's and
 whose placement adds the spare step, then `signoff run --early` on its placed DEF with
 `signoff/orpiment_gob_spares.toml`, the floorplan check with the derivative's outline targets and
@@ -277,7 +322,7 @@ cases (`make check-spare-map-cases`). Release 2.0's own placement, without spare
 |---|---|
 | `make synth`, `place`, `cts`, `route`, `eco`, `final`, `gds` | the flow, one database per stage under `build/flow/` |
 | `make picture`, `picture-final`, `doc-picture`, `doc-units-picture` | pictures of the placed and the routed layout, and of the placed units in colour |
-| `make signoff` | the four releases to GDS, their hand-off views, the comparison with the released checksums, the whole sign-off run of each and the own checks on each final netlist (`RECORD=1` renews `runs/signoff.csv`) |
+| `make signoff` | the five releases to GDS, their hand-off views, the comparison with the released checksums, the whole sign-off run of each and the own checks on each final netlist (`RECORD=1` renews `runs/signoff.csv`) |
 | `make eco-tree`, `eco-synth`, `eco-patch`, `eco-layout`, `eco-gds` | release 1.1: the patched tree, synthesis of its RTL, the patch, the layout ECO on release 1.0's final database, and the flow's ECO and final stages, under `build/eco/` |
 | `make eco-views`, `eco-copy-views`, `eco-own-checks` | release 1.1's views (built in the patched tree), the copy of its Liberty into `views/release-1.1/`, and the own checks on its final netlist |
 | `make views`, `copy-views` | the hand-off views under `build/flow/views/`, and the copy of the LEF and Liberty into `views/` |
@@ -298,6 +343,10 @@ cases (`make check-spare-map-cases`). Release 2.0's own placement, without spare
 | `make spare-patch`, `spare-map`, `spare-layout`, `spare-final`, `spare-gds`, `spare-signoff` | the metal-only ECO flow on release 2.1 and its rehearsal, under `build/spares_eco/`: the patch, the mapping onto spares, the rewiring with every other wire held and its comparison, the netlist and parasitics, the GDS and the rehearsal's sign-off |
 | `make spare-probe` | the mapping of release 1.1's patch onto release 2.1's spares |
 | `make check-spare-map-cases`, `check-spare-layout-case`, `check-spare-held-case` | the mapping's two stops (no spare in reach, no spare function), the layout step's stop on a spare that is not free, and the held-wire comparison on a moved wire and a moved cell |
+| `make seq-tree`, `seq-synth`, `seq-patch`, `seq-map`, `seq-layout`, `seq-gds` | release 2.2: its copy of the patched tree with `eco/seq`, the whole tree's synthesis, the change's own logic synthesized onto the spare functions and bound to release 2.1's netlist, the mapping, the layout with the timing step and the held wires, and the GDS, under `build/seq/` |
+| `make seq-views`, `seq-copy-views`, `seq-own-checks`, `seq-masks` | release 2.2's views (its LEF must equal release 2.1's), the copy into `views/release-2.2/`, the own checks on its final netlist (the spare check with the used spares among them), and the mask comparison with release 2.1 |
+| `make check-seq-bench-cases`, `check-spare-patch-cases`, `check-spare-timing-cases`, `check-spares-used-case`, `check-seq-masks-case` | release 2.2's testbench on four bad patches, the patch steps on five bad inputs, the timing step on a raised hold margin and with no buffer in reach, the spare check on a wrong used list, and the mask comparison on a moved cell and a lost layer |
+| `make doc-seq-picture` | the picture of release 2.2's change |
 | `make release-checksums`, `check-release-checksums` | the SHA-256 of each release's synthesized netlist, final DEF, final netlist and GDS into `doc/release_checksums.rst`, and the comparison of a rebuild with them |
 | `make path-groups PATH_STAGE=global_route` | the worst paths by group of a stage's database, as the run records give them |
 
@@ -309,16 +358,16 @@ its inputs changes.
 | folder | contents |
 |---|---|
 | `rtl/` | the Verilog, one module per file, top `orpiment_gob` (release 1.0) |
-| `eco/` | release 1.1's changes to the RTL, model and testbench, as patches |
+| `eco/` | release 1.1's changes to the RTL, model and testbench, as patches, and release 2.2's on top of them in `eco/seq/` |
 | `model/` | the bit-exact reference model (a SystemVerilog package) |
-| `tb/` | the self-checking top-level testbench, ten runs (eleven in release 1.1) |
+| `tb/` | the self-checking top-level testbench, ten runs (eleven in release 1.1, twelve in release 2.2) |
 | `tests/` | unit benches, the model's self-test, the scan, four-state and power wrappers, and `cases/` with the project's own test inputs |
 | `sim/` | simulation models of the kit cells and macros instantiated in the RTL, for the project's own simulations |
 | `constraints/` | SDC by clock and interface, modes `func` and `shift` |
 | `flow/` | the layout stages, in OpenROAD commands, release 2.0's settings and floorplan, macro and pin steps (`compact*.tcl`), release 2.1's spare settings and step (`spares*.tcl`), and the metal-only ECO flow (`spare_*`) |
 | `scripts/` | the project's own checks, the floorplan check's outline targets of each layout (`floorplan_targets/`) and the spare plan's counts (`spare_targets.toml`) |
 | `tools/` | everything that names the tools or holds their options |
-| `signoff/` | the sign-off configurations of the four releases and of the metal-only ECO rehearsal, their shared part, the locked limits and the pending list |
+| `signoff/` | the sign-off configurations of the five releases and of the metal-only ECO rehearsal, their shared part, the locked limits and the pending list |
 | `doc/` | specification, interface, design review, integration notes, release checksums |
-| `views/` | the committed LEF abstract and Liberty models, made by `make views copy-views`, release 1.1's Liberty models in `views/release-1.1/` (`make eco-copy-views`), release 2.0's LEF and Liberty models in `views/release-2.0/` (`make compact-copy-views`), and release 2.1's in `views/release-2.1/` (`make spares-copy-views`) |
+| `views/` | the committed LEF abstract and Liberty models, made by `make views copy-views`, release 1.1's Liberty models in `views/release-1.1/` (`make eco-copy-views`), release 2.0's LEF and Liberty models in `views/release-2.0/` (`make compact-copy-views`), release 2.1's in `views/release-2.1/` (`make spares-copy-views`), and release 2.2's in `views/release-2.2/` (`make seq-copy-views`) |
 | `runs/` | the run table, the run records and the recorded sign-off figures |
