@@ -961,7 +961,7 @@ doc-seq-picture:
 RELEASE_NOTES := doc/release_checksums.rst
 RELEASE_FOLDERS := 1.0=$(FLOW_DIR) 1.1=$(ECO_FLOW) 2.0=$(COMPACT_FLOW) 2.1=$(SPARES_FLOW) 2.2=$(SEQ_FLOW)
 # Releases whose sums are committed
-CHECKSUM_RELEASES ?= 1.0 1.1 2.0 2.1
+CHECKSUM_RELEASES ?= 1.0 1.1 2.0 2.1 2.2
 checksum_folders = $(filter $(addsuffix =%,$(CHECKSUM_RELEASES)),$(RELEASE_FOLDERS))
 
 .PHONY: release-checksums check-release-checksums check-release-checksums-case

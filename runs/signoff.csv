@@ -79,6 +79,26 @@ orpiment_gob_rehearsal,setup_slack_ns,0.058519
 orpiment_gob_rehearsal,synth_cells,44837
 orpiment_gob_rehearsal,timed_endpoints,47422
 orpiment_gob_rehearsal,wire_length_um,323449
+orpiment_gob_seq,bench_idle_end_ns,12912.9
+orpiment_gob_seq,bench_idle_start_ns,2912.9
+orpiment_gob_seq,bench_partial_end_ns,33392.8
+orpiment_gob_seq,bench_partial_start_ns,16966.7
+orpiment_gob_seq,bench_subcarriers_per_us,66.42
+orpiment_gob_seq,bench_workload_end_ns,66219.6
+orpiment_gob_seq,bench_workload_start_ns,16911.2
+orpiment_gob_seq,cell_area_um2,8894.02
+orpiment_gob_seq,core_area_um2,21120.7
+orpiment_gob_seq,die_area_um2,22408.9
+orpiment_gob_seq,excepted_endpoints,2256
+orpiment_gob_seq,exceptions,13
+orpiment_gob_seq,hold_slack_ns,0.010706
+orpiment_gob_seq,max_delays_ns,10.941
+orpiment_gob_seq,period_ns,0.941
+orpiment_gob_seq,power_mw,83.4599
+orpiment_gob_seq,setup_slack_ns,0.058518
+orpiment_gob_seq,synth_cells,45188
+orpiment_gob_seq,timed_endpoints,47438
+orpiment_gob_seq,wire_length_um,323755
 orpiment_gob_spares,bench_idle_end_ns,12912.9
 orpiment_gob_spares,bench_idle_start_ns,2912.9
 orpiment_gob_spares,bench_partial_end_ns,33392.8
