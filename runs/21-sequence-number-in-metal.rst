@@ -237,6 +237,24 @@ shifted with the four moved flops in them, no unknown control output after reset
 third of groups 42.0% of full load, 96.5% of flops gated, SLVT 20.4%, the views' timing and
 abstract, the floorplan check, and the spare check with 23 used spares (4 flops on a gated leaf).
 
+Release runs
+------------
+
+``make signoff RECORD=1`` in a clean clone of commit b825bf2 rebuilt all five layouts from
+synthesis, and release 2.2's synthesized netlist, final DEF, final netlist and GDS there equal those
+of the working build above. Releases 1.0 to 2.1 equalled their checksums, and the mask comparison
+passed as above. Every configuration gave SIGNOFF PASS, release 2.2's with 30 checks, and its own
+checks and the cases of its new steps passed. On the working build, ``signoff run
+signoff/orpiment_gob_seq.toml --record`` wrote release 2.2's rows of ``runs/signoff.csv``, and at
+commit 4b9bdb6 ``signoff run signoff/orpiment_gob_seq.toml --release`` gave:
+
+.. code-block:: text
+
+   PASS  frozen       11 of 11 items passed, 465 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS orpiment_gob_seq: 31 passed; not applicable: antenna, levels, faults
+
 What was not checked
 --------------------
 

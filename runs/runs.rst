@@ -407,6 +407,26 @@ One row for each run that decided something. Timing is in ps: setup at SS in fun
      - 0
      - 0 cells added or moved, 38 nets rerouted
      - Sequence number in metal
+   * - release 2.2, make signoff RECORD=1 from a clean clone, five releases
+     - b825bf2
+     - sign-off, own checks
+     - +58.5
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 56,424 cells, 8,894 um2, 73.6%
+     - Sequence number in metal
+   * - release 2.2, signoff run --release on the same files
+     - 4b9bdb6
+     - sign-off, record compared
+     - +58.5
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 56,424 cells, 8,894 um2, 73.6%
+     - Sequence number in metal
 
 Until the record Flow timing against sign-off, and the ECO stage, the router's own timer read
 setup about 50 ps worse than sign-off on the routed layouts, and hold within about 1 ps. Since

@@ -32,7 +32,7 @@ drawn with its rewired nets from its routed layout (`flow/seq_picture.py`, `make
 
 ## Status
 
-**Release 2.2**, the index beat's sequence number, is built but not yet signed off. Bits [127:124] of every index
+**Release 2.2**, the index beat's sequence number, is signed off (tag `v2.2`). Bits [127:124] of every index
 beat, 0 until release 2.1, carry a count modulo 16 of the index beats formed since the last core
 reset (`doc/interface.rst`, section Sequence number). It is the first change made in metal alone
 on release 2.1: its RTL, model and testbench are patches in `eco/seq` on top of release 1.1's
@@ -42,9 +42,18 @@ it stands, and only the 38 changed nets are routed, with every other wire held. 
 moved or renamed, and the base layers, fill, supply grid, pins and outline are release 2.1's. The
 mask comparison with release 2.1 (`make seq-masks`) finds M2 to M7 and V1 to V6 changed and every
 other layer the same, M1 included, and the LEF abstract is byte for byte release 2.1's (record
-Sequence number in metal). A whole sign-off of its layout (`signoff/orpiment_gob_seq.toml`) on the working
-build at commit 7710e5b passed every check but `record`, which needs the row that `make signoff
-RECORD=1` writes, and the figures of its column below come from that run.
+Sequence number in metal). `make signoff RECORD=1` in a clean clone of commit
+b825bf2 rebuilt all five layouts from synthesis and gave **SIGNOFF PASS** for
+`signoff/orpiment_gob.toml` (29 checks), `signoff/orpiment_gob_eco.toml` (30),
+`signoff/orpiment_gob_compact.toml` (30), `signoff/orpiment_gob_spares.toml` (30) and
+`signoff/orpiment_gob_seq.toml` (30); every own check passed on each final netlist, and releases
+1.0 to 2.1 equalled the release checksums. Release 2.2's synthesized netlist, final DEF, final
+netlist and GDS in that clone equal those of the working build, where `signoff run
+signoff/orpiment_gob_seq.toml --record` wrote release 2.2's rows of `runs/signoff.csv` (SIGNOFF
+PASS, 30 checks) and `signoff run signoff/orpiment_gob_seq.toml --release` at commit 4b9bdb6 then
+gave **SIGNOFF PASS** with 31 checks, the record included (22 of 22 figures), as a release with
+nothing open. The figures of its column below come from that release run: setup +58.5 ps at SS,
+hold +10.7 ps at FF in both modes, skew 25 ps, IR 1.77%, SLVT 20.4%, idle 7.8%, gated 96.5%.
 
 **Release 2.1**, release 2.0 with spare cells for metal-only changes, is signed off (tag `v2.1`).
 It is release 2.0's function, outline, pins and pin order, laid out again with 1,545 spare cells
@@ -260,6 +269,9 @@ Release 1.0's figures equal those of its release run on the layout of commit 0a5
 all three layouts and ran the own checks on each. Release 2.1's column comes from `make signoff
 RECORD=1` of commit 6c6e690 in a clean clone, which rebuilt all four layouts and ran the own checks
 on each, and its last two rows from `make spare-probe` and `make spare-signoff` on that layout.
+Release 2.2's column comes from `signoff run signoff/orpiment_gob_seq.toml --release` at commit
+4b9bdb6 on a build whose files equal those of `make signoff RECORD=1` of commit b825bf2 in a clean
+clone, and its own-check figures from that clean run.
 
 | target | specification | release 1.0 | release 1.1 | release 2.0 | release 2.1 | release 2.2 | source |
 |---|---|---|---|---|---|---|---|
