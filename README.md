@@ -53,7 +53,9 @@ signoff/orpiment_gob_seq.toml --record` wrote release 2.2's rows of `runs/signof
 PASS, 30 checks) and `signoff run signoff/orpiment_gob_seq.toml --release` at commit 4b9bdb6 then
 gave **SIGNOFF PASS** with 31 checks, the record included (22 of 22 figures), as a release with
 nothing open. The figures of its column below come from that release run: setup +58.5 ps at SS,
-hold +10.7 ps at FF in both modes, skew 25 ps, IR 1.77%, SLVT 20.4%, idle 7.8%, gated 96.5%.
+hold +10.7 ps at FF in both modes, skew 25 ps, IR 1.77%, SLVT 20.4%, idle 7.8%, gated 96.5%. CI
+(`.ci/run`, 17 steps) passed on a clean clone of commit 4b9bdb6 in 20 minutes, with the clean
+`make signoff` beside it.
 
 **Release 2.1**, release 2.0 with spare cells for metal-only changes, is signed off (tag `v2.1`).
 It is release 2.0's function, outline, pins and pin order, laid out again with 1,545 spare cells
