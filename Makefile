@@ -801,8 +801,13 @@ $(SEQ_LOGIC): FORCE
 	@test -s $(SEQ_LOGIC_RTL) || $(MAKE) --no-print-directory seq-tree
 	$(call stage,$@,$(SEQ_LOGIC_RTL) $(SPARE_SYNTH_FILES),FLOW_RTL=$(SEQ_LOGIC_RTL) FLOW_TOP=gob_index_sequence FLOW_NETLIST=$@ FLOW_REPORTS=$(SEQ_LOGIC_DIR)/reports $(spare_synth_command))
 
+# make seq-tree runs eco-tree with ECO_DIR set to the sequence folder,
+# where release 1.1's patch rule names the same file. That make has no
+# use for this rule, which is left out there.
+ifneq ($(ECO_FLOW),$(SEQ_FLOW))
 $(SEQ_PATCH): $(SEQ_LOGIC) FORCE
 	$(call stage,$@,$(SEQ_LOGIC) $(SPARE_ECO_START)/final.v $(SEQ_FLOW)/synth.v $(SPARE_PATCH_FILES),$(SEQ_PATCH_COMMAND) --netlist $(SEQ_LOGIC) --layout $(SPARE_ECO_START)/final.v --reference $(SEQ_FLOW)/synth.v --output $@ --report $(SEQ_FLOW)/reports/patch.txt)
+endif
 
 # Its registers are new, so no namesake places them, and their nets alone
 # aim them at the port buffers, over 40 um from every leaf of the index
