@@ -22,17 +22,34 @@ diff -ruN a/tb/orpiment_gob_tb.sv b/tb/orpiment_gob_tb.sv
  
    // run settings
    string test_name = "workload";
-@@ -262,7 +263,8 @@
+@@ -234,6 +235,7 @@
+   gob_model    model[2];
+   bit          model_live[2];
+   int          model_count = 1;
++  bit          count_carried[2] = '{0, 0};
+   logic [31:0] expected_sticky = '0;
+ 
+   initial begin : models
+@@ -258,19 +260,25 @@
+     for (int h = 0; h < model_count; h++) begin
+       model[h].reset();
+       model_live[h] = 1;
++      count_carried[h] = 0;
+     end
    endfunction
  
    // Call only between symbols, once the outputs have drained and both models took the same
 -  // configuration.
 +  // configuration. The two models may have formed different numbers of index beats, so the
-+  // count goes with the queues.
++  // count goes with the queues. A model whose count differed is marked, so that the run can
++  // tell when such a model alone decides the outputs.
    function automatic void join_models();
      int keep;
      keep = model_live[0] ? 0 : 1;
-@@ -271,6 +273,7 @@
+     for (int h = 0; h < model_count; h++)
+       if (!model_live[h]) begin
++        if (model[h].index_count != model[keep].index_count)
++          count_carried[h] = 1;
          model[h].index_data = model[keep].index_data;
          model[h].index_last = model[keep].index_last;
          model[h].index_note = model[keep].index_note;
@@ -40,7 +57,7 @@ diff -ruN a/tb/orpiment_gob_tb.sv b/tb/orpiment_gob_tb.sv
          model[h].beam_data = model[keep].beam_data;
          model[h].beam_last = model[keep].beam_last;
          model_live[h] = 1;
-@@ -501,6 +504,21 @@
+@@ -501,6 +509,22 @@
    int           bit21_groups = 0;
    bit           rank0_cases_expected = 0;
  
@@ -57,12 +74,13 @@ diff -ruN a/tb/orpiment_gob_tb.sv b/tb/orpiment_gob_tb.sv
 +  int           empty_between_full = 0;
 +  int           mid_stream_resets = 0;
 +  int           waiting_resets = 0;
++  int           carried_count_outcomes = 0;
 +  bit           sequence_cases_expected = 0;
 +
    function automatic void clear_stream_state();
      index_groups = 0;
      beam_groups = 0;
-@@ -509,6 +527,11 @@
+@@ -509,6 +533,11 @@
      index_accept_cycles.delete();
      index_stalled = 0;
      beam_stalled = 0;
@@ -74,7 +92,7 @@ diff -ruN a/tb/orpiment_gob_tb.sv b/tb/orpiment_gob_tb.sv
      index_unexpected_reported = 0;
      beam_unexpected_reported = 0;
      order_reported = 0;
-@@ -523,11 +546,15 @@
+@@ -523,11 +552,15 @@
        input_subcarriers++;
        last_subcarrier_time = $realtime;
      end
@@ -91,7 +109,7 @@ diff -ruN a/tb/orpiment_gob_tb.sv b/tb/orpiment_gob_tb.sv
      if (data[101])
        text = {text, " empty"};
      text = {text, $sformatf(" power %0d", data[123:102])};
-@@ -575,6 +602,7 @@
+@@ -575,6 +608,7 @@
        rule_out(match);
        count_rank0_power(data, matched_note);
      end
@@ -99,7 +117,7 @@ diff -ruN a/tb/orpiment_gob_tb.sv b/tb/orpiment_gob_tb.sv
      index_beats++;
      if (data[101] !== 1'b1) begin
        index_groups++;
-@@ -596,6 +624,49 @@
+@@ -596,6 +630,49 @@
        bit21_groups++;
    endfunction
  
@@ -149,7 +167,16 @@ diff -ruN a/tb/orpiment_gob_tb.sv b/tb/orpiment_gob_tb.sv
    function automatic void take_beam(logic [127:0] data, logic last);
      bit           match[2];
      bit           any;
-@@ -685,8 +756,11 @@
+@@ -644,6 +721,8 @@
+         model_live[h] = 0;
+         $display("%0.3f ns: outputs follow model %0d, model %0d ruled out", $realtime, 1 - h, h);
+         survivors[1 - h]++;
++        if (count_carried[1 - h])
++          carried_count_outcomes++;
+       end
+   endfunction
+ 
+@@ -685,8 +764,11 @@
      if (index_stalled) begin
        if (m_index_tvalid !== 1'b1)
          fail("m_index_tvalid fell without a handshake");
@@ -162,7 +189,7 @@ diff -ruN a/tb/orpiment_gob_tb.sv b/tb/orpiment_gob_tb.sv
      end
      if (beam_stalled) begin
        if (m_beam_tvalid !== 1'b1)
-@@ -742,6 +816,7 @@
+@@ -742,6 +824,7 @@
      end
  
      index_stalled = m_index_tvalid && !m_index_tready;
@@ -170,7 +197,7 @@ diff -ruN a/tb/orpiment_gob_tb.sv b/tb/orpiment_gob_tb.sv
      index_held_data = m_index_tdata;
      index_held_last = m_index_tlast;
      beam_stalled = m_beam_tvalid && !m_beam_tready;
-@@ -749,8 +824,10 @@
+@@ -749,8 +832,10 @@
      beam_held_last = m_beam_tlast;
  
      // The reset reaches the logic at this edge, after the transfers above.
@@ -182,7 +209,7 @@ diff -ruN a/tb/orpiment_gob_tb.sv b/tb/orpiment_gob_tb.sv
    endfunction
  
    always @(posedge clk) begin
-@@ -1114,9 +1191,28 @@
+@@ -1114,9 +1199,33 @@
               test_name, rank0_ties, short_groups, GROUP_SIZE, empty_beats, bit21_groups);
      if (rank0_cases_expected)
        check_rank0_cases();
@@ -190,6 +217,9 @@ diff -ruN a/tb/orpiment_gob_tb.sv b/tb/orpiment_gob_tb.sv
 +             test_name, number_wraps, empty_between_full, longest_wait);
 +    $display("%s: beats numbered 0 after %0d core resets in mid-stream and %0d with a beat waiting",
 +             test_name, mid_stream_resets, waiting_resets);
++    if (model_count > 1)
++      $display("%s: %0d outcomes went to a model whose beat count came from the other model",
++               test_name, carried_count_outcomes);
 +    if (sequence_cases_expected)
 +      check_sequence_cases();
      end_run();
@@ -206,12 +236,14 @@ diff -ruN a/tb/orpiment_gob_tb.sv b/tb/orpiment_gob_tb.sv
 +      fail("no core reset in mid-stream followed by a beat numbered 0");
 +    if (waiting_resets == 0)
 +      fail("no core reset with a beat waiting on m_index_tready followed by a beat numbered 0");
++    if (carried_count_outcomes == 0)
++      fail("no outcome went to a model whose beat count came from the other model");
 +  endfunction
 +
    function automatic void check_rank0_cases();
      if (rank0_ties == 0)
        fail("no group with a tie at rank 0 and a nonzero power");
-@@ -1694,6 +1790,61 @@
+@@ -1694,6 +1803,79 @@
      queue_groups('{STYLE_STRONG, STYLE_MIXED}, 40);
    endtask
  
@@ -220,6 +252,7 @@ diff -ruN a/tb/orpiment_gob_tb.sv b/tb/orpiment_gob_tb.sv
 +  task automatic run_sequence();
 +    int base;
 +    sequence_cases_expected = 1;
++    use_two_models();
 +
 +    // 21 beats, among them five empty ones, group 1 being disabled
 +    apply_config(32'h0000_0001, 2'd1);
@@ -268,12 +301,29 @@ diff -ruN a/tb/orpiment_gob_tb.sv b/tb/orpiment_gob_tb.sv
 +    clear_status("core reset with an index beat waiting");
 +    apply_config(ALL_GROUPS, 2'd0);
 +    queue_symbol(GROUP_SIZE + 3, STYLE_MIXED);
++    drain("symbol after a core reset with a beat waiting");
++
++    // Racing applies of group 1 alone against all groups (finding S2). A symbol of two groups
++    // gives one index beat under the first configuration and two under the second, so the two
++    // models' counts part whenever the new configuration wins, and the join carries the count
++    // over. Each even step lets the symbol go long after the apply, which the new
++    // configuration wins; the odd steps let it go at each cycle around the apply's transfer
++    // to the core, and an outcome there that goes to the old configuration is decided by the
++    // carried count.
++    for (int step = 0; step < 24; step++) begin
++      hold_source_starts();
++      queue_symbol(GROUP_SIZE + 32, STYLE_WAVES);
++      apply_racing(32'h0000_0002, 2'(step), step % 2 ? 20 + step / 2 : 60);
++      drain("racing apply");
++      apply_config(ALL_GROUPS, 2'd1);
++      join_models();
++    end
 +  endtask
 +
    initial begin : main
      start_up();
      $display("run %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
-@@ -1707,6 +1858,7 @@
+@@ -1707,6 +1889,7 @@
        "malformed":  run_malformed();
        "short":      run_short();
        "rank_power": run_rank_power();
