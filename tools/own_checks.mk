@@ -283,12 +283,13 @@ check-eco-bench-cases:
 	$(call bench_cases,check-eco-bench-cases,ECO_BENCH,the ECO tree must be made first (make eco-tree))
 
 # Bad inputs of the release 2.2 testbench
-# The same, on release 2.2's tree: three RTL faults of the sequence number
+# The same, on release 2.2's tree: three RTL faults of the sequence number,
+# the testbench without the count in join_models (finding S2),
 # and a sequence run cut down to one plain symbol. A number-only mismatch
 # is an index beat that equals the model's in all but its number.
 SEQ_BENCH_TREE ?= build/seq/tree
 SEQ_BENCH_DIR := build/checks/seq_bench_cases
-SEQ_BENCH_CASES := seq_empty_not_counted seq_reset_not_cleared seq_moves_while_waiting seq_plain_stream
+SEQ_BENCH_CASES := seq_empty_not_counted seq_reset_not_cleared seq_moves_while_waiting seq_count_not_joined seq_plain_stream
 
 index_number_wrong = '\($(1)\): index beat [0-9]+: got group ([0-9]+) number [0-9]+ (.*\]) \([0-9a-f]+\), expected group \1 number [0-9]+ \2$$'
 
@@ -307,13 +308,20 @@ SEQ_BENCH_EXPECT_seq_moves_while_waiting = \
 	'\(sequence\): index beat number changed from [0-9]+ to [0-9]+ while stalled$$' \
 	$(call index_number_wrong,sequence)
 
+# The testbench itself without the count in join_models (finding S2): the
+# racing applies at the end of the run must then find no model that
+# numbers the beats as the design does.
+SEQ_BENCH_RUN_seq_count_not_joined = +test=sequence
+SEQ_BENCH_EXPECT_seq_count_not_joined = $(call index_number_wrong,sequence)
+
 SEQ_BENCH_RUN_seq_plain_stream = +test=sequence
 SEQ_BENCH_EXPECT_seq_plain_stream = \
 	'\(sequence\): no index beat numbered 0 after one numbered 15$$' \
 	'\(sequence\): no empty index beat between full ones$$' \
 	'\(sequence\): no index beat waited [0-9]+ cycles on m_index_tready$$' \
 	'\(sequence\): no core reset in mid-stream followed by a beat numbered 0$$' \
-	'\(sequence\): no core reset with a beat waiting on m_index_tready followed by a beat numbered 0$$'
+	'\(sequence\): no core reset with a beat waiting on m_index_tready followed by a beat numbered 0$$' \
+	'\(sequence\): no outcome went to a model whose beat count came from the other model$$'
 
 SEQ_BENCH_RUNS = $(sort $(foreach case,$(SEQ_BENCH_CASES),$(SEQ_BENCH_RUN_$(case))))
 
