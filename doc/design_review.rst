@@ -431,8 +431,13 @@ Release 2.2
        beat failed the compare.
      - serious
      - The beat count is carried with the queues when the models are joined.
-     - ``+test=config`` and ``+test=resets`` of release 2.2's testbench, and the bad patch in
-       which the number moves while a beat waits, which must fail
+     - ``+test=sequence`` of release 2.2's testbench, whose racing applies of one group against
+       all groups leave the models' counts apart after each win of the new configuration and then
+       give one outcome to a model whose count came from the join (the run fails if none does);
+       the same run with the count left out of the join, which must fail on a number-only
+       mismatch (``make check-seq-bench-cases``, case ``seq_count_not_joined``); ``+test=config``
+       and ``+test=resets``, which pass; and the bad patch in which the number moves while a beat
+       waits, which must fail
    * - S3
      - With the spare scan flop SDFHx1 as the only flop allowed, synthesis ties its SE through a
        TIELO, so the patch carries SE and SI pins and a tie cell, and the mapping stops on all

@@ -178,10 +178,12 @@ outputs' new arcs and the spares left).
 What stays open or unchecked:
 
 - Release 2.2's testbench carries the beat count with the queues when it joins two models (review
-  row S2), but with this RTL no committed run makes a joined model decide an outcome before a core
-  reset clears both counts, so a fault in that copy would go unseen. Its bad patch in which a
-  core reset leaves the number alone is caught because the count before each reset is not 15; a
-  changed stimulus could hit the one case in 16 where it is.
+  row S2). The sequence run's racing applies put one outcome on a model whose count came from a
+  join, at one of twelve release points (one clock cycle wide), and the run fails if none does; a
+  change of the design's apply latency can move that point, and the run then fails rather than
+  passing unexercised. Its bad patch in which a core reset leaves the number alone is caught
+  because the count before each reset is not 15; a changed stimulus could hit the one case in 16
+  where it is.
 - The timing step before routing estimates the changed nets from placement. On the first layout
   it read the reset path 7 ps better than the routed result, and it asks for no setup margin, so
   sign-off is the judge of setup. The two spare buffers ahead of a moved flop's scan input follow
@@ -319,7 +321,7 @@ and `make check-floorplan-case`, which must fail on a pin placed on the wrong ed
 release 1.1's patched tree (`make eco-tree`) and runs its testbench on four bad patches, each of
 which must fail (`make check-eco-bench-cases`). It then makes release 2.2's tree (`make seq-tree`),
 runs the same sign-off groups on it with `signoff/orpiment_gob_seq.toml`, runs its testbench on
-four bad patches (`make check-seq-bench-cases`), and runs the patch steps of the metal-only change
+five bad patches (`make check-seq-bench-cases`), and runs the patch steps of the metal-only change
 on four bad inputs (`make check-spare-patch-*`). Release 2.2's tree is release 1.1's with the
 sequence number patched in, so release 1.1's own sign-off groups, which took almost five minutes,
 moved to `make signoff`, where release 1.1's whole sign-off runs them, and CI stays near 25
@@ -359,7 +361,7 @@ cases (`make check-spare-map-cases`). Release 2.0's own placement, without spare
 | `make check-spare-map-cases`, `check-spare-layout-case`, `check-spare-held-case` | the mapping's two stops (no spare in reach, no spare function), the layout step's stop on a spare that is not free, and the held-wire comparison on a moved wire and a moved cell |
 | `make seq-tree`, `seq-synth`, `seq-patch`, `seq-map`, `seq-layout`, `seq-gds` | release 2.2: its copy of the patched tree with `eco/seq`, the whole tree's synthesis, the change's own logic synthesized onto the spare functions and bound to release 2.1's netlist, the mapping, the layout with the timing step and the held wires, and the GDS, under `build/seq/` |
 | `make seq-views`, `seq-copy-views`, `seq-own-checks`, `seq-masks` | release 2.2's views (its LEF must equal release 2.1's), the copy into `views/release-2.2/`, the own checks on its final netlist (the spare check with the used spares among them), and the mask comparison with release 2.1 |
-| `make check-seq-bench-cases`, `check-spare-patch-cases`, `check-spare-timing-cases`, `check-spares-used-case`, `check-seq-masks-case` | release 2.2's testbench on four bad patches, the patch steps on five bad inputs, the timing step on a raised hold margin and with no buffer in reach, the spare check on a wrong used list, and the mask comparison on a moved cell and a lost layer |
+| `make check-seq-bench-cases`, `check-spare-patch-cases`, `check-spare-timing-cases`, `check-spares-used-case`, `check-seq-masks-case` | release 2.2's testbench on five bad patches (four of the design, one of the testbench's model join), the patch steps on five bad inputs, the timing step on a raised hold margin and with no buffer in reach, the spare check on a wrong used list, and the mask comparison on a moved cell and a lost layer |
 | `make doc-seq-picture` | the picture of release 2.2's change |
 | `make release-checksums`, `check-release-checksums` | the SHA-256 of each release's synthesized netlist, final DEF, final netlist and GDS into `doc/release_checksums.rst`, and the comparison of a rebuild with them |
 | `make path-groups PATH_STAGE=global_route` | the worst paths by group of a stage's database, as the run records give them |
