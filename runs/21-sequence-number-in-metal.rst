@@ -237,6 +237,42 @@ shifted with the four moved flops in them, no unknown control output after reset
 third of groups 42.0% of full load, 96.5% of flops gated, SLVT 20.4%, the views' timing and
 abstract, the floorplan check, and the spare check with 23 used spares (4 flops on a gated leaf).
 
+Testbench and the joined count
+------------------------------
+
+The testbench runs a second model where the specification leaves an outcome open, and joins the
+two when the outputs have drained; since this release the join also copies the index beat count
+(review row S2). The first sequence runs passed with and without that copy, since no outcome had
+gone to a model whose count the join had changed. The sequence run now ends with 24 racing
+applies of group 1 alone against all groups, on symbols of two groups, which give one index beat
+under the first configuration and two under the second. The even steps let the symbol go 60
+cycles after the apply is written, which the new configuration wins; the odd steps let it go 20
+to 31 cycles after, around the apply's transfer to the core. A join marks a model whose count it
+changed, and the run fails unless an outcome goes to such a model. The sign-off groups design,
+bench, coverage and mutants of ``signoff/orpiment_gob_seq.toml`` at commit 968b21c, on the working
+build:
+
+.. code-block:: text
+
+   sequence: outcomes left open by the specification went to model 0 13 times, model 1 1 times
+   sequence: 3 outcomes went to a model whose beat count came from the other model
+   PASS  design       14 of 14 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  coverage     3 of 3 items passed     (lines 684 of 684, branches 281 of 282)
+   PASS  mutants      2 of 2 items passed     (29 of 30, control 19 of 20)
+
+With the copy taken out of the join (bad patch ``seq_count_not_joined``), the same run fails
+where the model with the copied count decides, on a number-only mismatch:
+
+.. code-block:: text
+
+   ERROR at 60214.120 ns (sequence): index beat 63: got group 1 number 2 power 114659 last [...],
+         expected group 1 number 13 power 114659 last [...]
+
+Only the release at 30 cycles (step 21) gave the old configuration; from 20 to 29 cycles no
+outcome was open, and at 31 the new configuration won. A change of the apply's latency can move
+that point, and the run then fails instead of passing unexercised.
+
 Release runs
 ------------
 
