@@ -282,11 +282,18 @@ of the working build above. Releases 1.0 to 2.1 equalled their checksums, and th
 passed as above. Every configuration gave SIGNOFF PASS, release 2.2's with 30 checks, and its own
 checks and the cases of its new steps passed. On the working build, ``signoff run
 signoff/orpiment_gob_seq.toml --record`` wrote release 2.2's rows of ``runs/signoff.csv``, and at
-commit 4b9bdb6 ``signoff run signoff/orpiment_gob_seq.toml --release`` gave:
+commit 4b9bdb6 ``signoff run signoff/orpiment_gob_seq.toml --release`` passed with 31 checks.
+
+The testbench then gained its racing applies (section Testbench and the joined count above), and
+both runs were made again. ``make signoff RECORD=1`` in a clean clone of commit e91f602 rebuilt the
+five layouts, which equalled the release checksums of 1.0 to 2.2 (20 files), gave SIGNOFF PASS for
+all five configurations and left ``runs/signoff.csv`` unchanged; its own checks and the cases of
+the new steps passed. In that clone, at commit aff38b7, ``signoff run
+signoff/orpiment_gob_seq.toml --release`` gave:
 
 .. code-block:: text
 
-   PASS  frozen       11 of 11 items passed, 465 s
+   PASS  frozen       11 of 11 items passed, 367 s
    PASS  goals        7 of 7 items passed, 0 s
    PASS  record       22 of 22 items passed, 0 s
    SIGNOFF PASS orpiment_gob_seq: 31 passed; not applicable: antenna, levels, faults
