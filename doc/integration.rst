@@ -837,7 +837,7 @@ ignore them or check the count. Nothing else changes at the chip top: the other 
 cycle of every beat, the beam stream, the APB registers and ``pclk`` are as in release 2.1.
 
 Release 2.2's figures come from ``signoff run signoff/orpiment_gob_seq.toml --release`` at commit
-aff38b7, on the layout of ``make signoff RECORD=1`` of commit e91f602 in a clean clone, and the insertion delays from the models that ``make seq-views`` wrote, which equal
+a92cdd3, on the layout of ``make signoff RECORD=1`` of the same commit in a clean clone, and the insertion delays from the models that ``make seq-views`` wrote, which equal
 those in ``views/release-2.2/``. ``make seq-views`` builds its GDS, netlists, SPEF
 and integration constraints into ``build/seq/flow/views``, and ``make seq-copy-views`` first
 compares the abstract with release 2.1's byte for byte. Its sign-off configuration is

@@ -298,6 +298,21 @@ signoff/orpiment_gob_seq.toml --release`` gave:
    PASS  record       22 of 22 items passed, 0 s
    SIGNOFF PASS orpiment_gob_seq: 31 passed; not applicable: antenna, levels, faults
 
+The machine was then replaced, and both runs were made again on the new one from a clean clone of
+commit a92cdd3, which differs from e91f602 in documents alone. CI (``.ci/run``, 17 steps) passed
+in 20 minutes. ``make signoff RECORD=1`` took 3 hours 6 minutes, gave SIGNOFF PASS for all five
+configurations, passed every own check and the cases of the new steps, found releases 1.0 to 2.2
+equal to their checksums (20 files) and left ``runs/signoff.csv`` unchanged, so the new machine
+rebuilds every release byte for byte. In that clone, at the same commit, ``signoff run
+signoff/orpiment_gob_seq.toml --release`` gave:
+
+.. code-block:: text
+
+   PASS  frozen       11 of 11 items passed, 484 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS orpiment_gob_seq: 31 passed; not applicable: antenna, levels, faults
+
 What was not checked
 --------------------
 

@@ -447,6 +447,26 @@ One row for each run that decided something. Timing is in ps: setup at SS in fun
      - 0
      - 56,424 cells, 8,894 um2, 73.6%
      - Sequence number in metal
+   * - release 2.2 on the replaced machine, make signoff RECORD=1 from a clean clone
+     - a92cdd3
+     - sign-off, own checks, release checksums
+     - +58.5
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 56,424 cells, 8,894 um2, 73.6%
+     - Sequence number in metal
+   * - release 2.2 on the replaced machine, signoff run --release in that clone
+     - a92cdd3
+     - sign-off, record compared
+     - +58.5
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 56,424 cells, 8,894 um2, 73.6%
+     - Sequence number in metal
 
 Until the record Flow timing against sign-off, and the ECO stage, the router's own timer read
 setup about 50 ps worse than sign-off on the routed layouts, and hold within about 1 ps. Since

@@ -42,21 +42,23 @@ it stands, and only the 38 changed nets are routed, with every other wire held. 
 moved or renamed, and the base layers, fill, supply grid, pins and outline are release 2.1's. The
 mask comparison with release 2.1 (`make seq-masks`) finds M2 to M7 and V1 to V6 changed and every
 other layer the same, M1 included, and the LEF abstract is byte for byte release 2.1's (record
-Sequence number in metal). `make signoff RECORD=1` in a clean clone of commit
-e91f602 (the testbench with its racing applies for review row S2) rebuilt all five layouts from
-synthesis and gave **SIGNOFF PASS** for
+Sequence number in metal). The machine was replaced after the last landing, and on the new one
+`make signoff RECORD=1` in a clean clone of commit a92cdd3 (the testbench with its racing applies
+for review row S2) rebuilt all five layouts from synthesis in 3 hours 6 minutes and gave
+**SIGNOFF PASS** for
 `signoff/orpiment_gob.toml` (29 checks), `signoff/orpiment_gob_eco.toml` (30),
 `signoff/orpiment_gob_compact.toml` (30), `signoff/orpiment_gob_spares.toml` (30) and
 `signoff/orpiment_gob_seq.toml` (30); every own check passed on each final netlist, and releases
 1.0 to 2.2 equalled the release checksums (20 files), so the layouts are byte for byte those of
-the earlier run of b825bf2. Its `--record` left release 2.2's rows of `runs/signoff.csv`
-unchanged, and in that clone `signoff run signoff/orpiment_gob_seq.toml --release` at commit
-aff38b7 then gave **SIGNOFF PASS** with 31 checks, the record included (22 of 22 figures), as a
-release with nothing open. The figures of its column below come from that release run: setup +58.5 ps at SS,
-hold +10.7 ps at FF in both modes, skew 25 ps, IR 1.77%, SLVT 20.4%, idle 7.8%, gated 96.5%. CI
-(`.ci/run`, 17 steps) passed on a clean clone of commit e91f602 in 22 minutes, with the clean
-`make signoff` beside it. An earlier CI run on commit 8647cfe stopped in its release 2.2 sources
-step on a full disk; CI now checks the free space before its first step.
+the earlier runs of b825bf2 and e91f602, made on the replaced machine. Its `--record` left release 2.2's
+rows of `runs/signoff.csv` unchanged, and in that clone `signoff run signoff/orpiment_gob_seq.toml
+--release` at the same commit then gave **SIGNOFF PASS** with 31 checks, the record included (22
+of 22 figures), as a release with nothing open. The figures of its column below come from that
+release run: setup +58.5 ps at SS, hold +10.7 ps at FF in both modes, skew 25 ps, IR 1.77%, SLVT
+20.4%, idle 7.8%, gated 96.5%. CI (`.ci/run`, 17 steps) passed on a clean clone of commit a92cdd3
+on the new machine in 20 minutes, before the clean `make signoff`. An earlier CI run on commit
+8647cfe stopped in its release 2.2 sources step on a full disk; CI now checks the free space
+before its first step.
 
 **Release 2.1**, release 2.0 with spare cells for metal-only changes, is signed off (tag `v2.1`).
 It is release 2.0's function, outline, pins and pin order, laid out again with 1,545 spare cells
@@ -275,7 +277,7 @@ all three layouts and ran the own checks on each. Release 2.1's column comes fro
 RECORD=1` of commit 6c6e690 in a clean clone, which rebuilt all four layouts and ran the own checks
 on each, and its last two rows from `make spare-probe` and `make spare-signoff` on that layout.
 Release 2.2's column comes from `signoff run signoff/orpiment_gob_seq.toml --release` at commit
-aff38b7 on the build of `make signoff RECORD=1` of commit e91f602 in a clean clone, and its
+a92cdd3 on the build of `make signoff RECORD=1` of the same commit in a clean clone, and its
 own-check figures from that clean run.
 
 | target | specification | release 1.0 | release 1.1 | release 2.0 | release 2.1 | release 2.2 | source |
