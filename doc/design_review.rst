@@ -433,7 +433,9 @@ Release 2.2
      - The beat count is carried with the queues when the models are joined.
      - ``+test=sequence`` of release 2.2's testbench, whose racing applies of one group against
        all groups leave the models' counts apart after each win of the new configuration and then
-       give one outcome to a model whose count came from the join (the run fails if none does);
+       give outcomes to a model whose count came from the join (the run fails if none does). The
+       releases are placed from the apply's transfer, so outcomes go both ways at 0.941, 0.800
+       and 0.700 ns and with two more cycles of core latency (run record Testbench at any period);
        the same run with the count left out of the join, which must fail on a number-only
        mismatch (``make check-seq-bench-cases``, case ``seq_count_not_joined``); ``+test=config``
        and ``+test=resets``, which pass; and the bad patch in which the number moves while a beat

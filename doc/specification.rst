@@ -1533,3 +1533,19 @@ full-scale beam, whose power sets bit 21, groups with two beams that tie for ran
 power, groups of fewer than 48 subcarriers, and empty beats that follow a beat of nonzero power.
 Every run prints how many checked index beats of each of these four kinds it saw, and rank_power
 fails if any of the four counts is zero.
+
+The testbench runs at the core clock period given with ``+period_ns`` (0.941 ns unless given),
+and its timed cases are placed from events of the run, not from fixed counts of core cycles, so
+they land at the same point of an exchange at any period and with more latency in the core. A
+racing apply lets a held symbol start go a given number of core cycles from the transfer, the
+``pclk`` edge that completes the CONTROL write of the apply. The config and sequence runs first
+halve their way to the first release whose symbol takes the new configuration, and then release
+around it. Each run prints every outcome and fails unless symbols took the old configuration and
+the new one. The config run also prints at which ``pclk`` edge after the transfer each
+register-block reset reached the registers and whether the apply was taken or lost, and it fails
+if no such reset came while BUSY was set, or if the core resets during an apply left none taken
+or none lost. The resets run fails unless an event was both kept and lost over a register-block
+reset during a status exchange. ``make check-periods`` runs every run of release 2.2's testbench
+at 0.941, 0.800 and 0.700 ns, and ``make check-latency-case`` every run at 0.941 and 0.800 ns on
+release 2.2 with a register slice on the IQ input and on both output streams, two more cycles of
+latency that change no output.

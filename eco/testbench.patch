@@ -110,7 +110,7 @@ diff -ruN a/tb/orpiment_gob_tb.sv b/tb/orpiment_gob_tb.sv
          model[h].beam_data = model[keep].beam_data;
          model[h].beam_last = model[keep].beam_last;
          model_live[h] = 1;
-@@ -493,6 +494,13 @@
+@@ -496,6 +497,13 @@
    bit           order_reported = 0;
    int           survivors[2] = '{0, 0};
  
@@ -124,7 +124,7 @@ diff -ruN a/tb/orpiment_gob_tb.sv b/tb/orpiment_gob_tb.sv
    function automatic void clear_stream_state();
      index_groups = 0;
      beam_groups = 0;
-@@ -522,6 +530,7 @@
+@@ -525,6 +533,7 @@
      text = $sformatf("group %0d", data[100:96]);
      if (data[101])
        text = {text, " empty"};
@@ -132,7 +132,7 @@ diff -ruN a/tb/orpiment_gob_tb.sv b/tb/orpiment_gob_tb.sv
      if (last)
        text = {text, " last"};
      text = {text, " ["};
-@@ -537,6 +546,8 @@
+@@ -540,6 +549,8 @@
      string        detail;
      logic [127:0] expected;
      bit           expected_last;
@@ -141,7 +141,7 @@ diff -ruN a/tb/orpiment_gob_tb.sv b/tb/orpiment_gob_tb.sv
      any = 0;
      detail = "";
      for (int h = 0; h < model_count; h++) begin
-@@ -550,15 +561,20 @@
+@@ -553,15 +564,20 @@
        end
        expected = model[h].index_data.pop_front();
        expected_last = model[h].index_last.pop_front();
@@ -164,7 +164,7 @@ diff -ruN a/tb/orpiment_gob_tb.sv b/tb/orpiment_gob_tb.sv
      index_beats++;
      if (data[101] !== 1'b1) begin
        index_groups++;
-@@ -567,6 +583,19 @@
+@@ -570,6 +586,19 @@
      end
    endfunction
  
@@ -184,7 +184,7 @@ diff -ruN a/tb/orpiment_gob_tb.sv b/tb/orpiment_gob_tb.sv
    function automatic void take_beam(logic [127:0] data, logic last);
      bit           match[2];
      bit           any;
-@@ -1081,9 +1110,24 @@
+@@ -1227,9 +1256,24 @@
      if (model_count > 1)
        $display("%s: outcomes left open by the specification went to model 0 %0d times, model 1 %0d times",
                 test_name, survivors[0], survivors[1]);
@@ -209,7 +209,7 @@ diff -ruN a/tb/orpiment_gob_tb.sv b/tb/orpiment_gob_tb.sv
    // ---------------------------------------------------------------------------------------------
    // Runs
  
-@@ -1609,19 +1653,61 @@
+@@ -1818,19 +1862,61 @@
      drain("group ends at full rate");
    endtask
  

@@ -473,6 +473,9 @@ module orpiment_gob_tb;
   int      input_subcarriers = 0;
   realtime last_subcarrier_time = 0.0;
   int      handshakes = 0;
+  longint  first_input_cycle = -1;
+  longint  first_index_cycle = -1;
+  longint  first_beam_cycle = -1;
 
   int           index_beats = 0;
   int           index_groups = 0;
@@ -688,7 +691,13 @@ module orpiment_gob_tb;
     if (s_iq_tvalid && s_iq_tready) begin
       accept_input();
       handshakes++;
+      if (first_input_cycle < 0)
+        first_input_cycle = core_cycle;
     end
+    if (m_index_tvalid && first_index_cycle < 0)
+      first_index_cycle = core_cycle;
+    if (m_beam_tvalid && first_beam_cycle < 0)
+      first_beam_cycle = core_cycle;
 
     if (m_index_tvalid && !index_available()) begin
       if (!index_unexpected_reported)
@@ -934,27 +943,164 @@ module orpiment_gob_tb;
     wait (!source_offering_user);
   endtask
 
-  // A symbol start held in the source is let go some cycles after the APPLY write begins, so it
-  // can land before, during or after the exchange. The design may give that symbol either
-  // configuration, so model 0 takes the new one as the write completes and model 1 only once
-  // BUSY has cleared.
-  task automatic apply_racing(input logic [31:0] enable, input logic [1:0] shift, input int release_cycles);
+  // Racing applies
+  //
+  // An apply reaches the core a few core cycles after the pclk edge that completes its CONTROL
+  // write, called the transfer here, and the core uses it from the next symbol start that it
+  // sees. A racing apply lets a held symbol start go a given number of core cycles after the
+  // transfer (before it, if negative), so a case lands at the same point of the exchange at any
+  // clk period. The design may give that symbol either configuration, so model 0 takes the new
+  // one as the write begins and model 1 only once BUSY has cleared. A start that waits in the
+  // core's input while the apply arrives may take the new configuration although it came before
+  // the transfer, which model 0 allows. The outcome is read from the model that the outputs rule
+  // out.
+
+  typedef enum int {
+    OUTCOME_NONE,
+    OUTCOME_OLD,
+    OUTCOME_NEW
+  } outcome_t;
+
+  int race_outcomes[3] = '{0, 0, 0};
+  int race_survivors[2];
+
+  function automatic void expect_outcome();
+    race_survivors = survivors;
+  endfunction
+
+  function automatic outcome_t outcome_seen();
+    if (survivors[0] > race_survivors[0])
+      return OUTCOME_NEW;
+    if (survivors[1] > race_survivors[1])
+      return OUTCOME_OLD;
+    return OUTCOME_NONE;
+  endfunction
+
+  function automatic string outcome_text(outcome_t outcome);
+    case (outcome)
+      OUTCOME_NEW: return "new";
+      OUTCOME_OLD: return "old";
+      default:     return "either";
+    endcase
+  endfunction
+
+  // The earliest release, one cycle after the write's setup phase begins
+  function automatic int first_release();
+    return 1 - int'($floor((4.0 * PCLK_HALF_NS - APB_DELAY_NS) / period_ns));
+  endfunction
+
+  // Returns as the CONTROL write begins, with the time of its transfer
+  task automatic wait_apply_write(output realtime transfer);
+    wait (apb_psel && apb_pwrite && apb_paddr == ADDRESS_CONTROL);
+    transfer = pclk_edge_time + 4.0 * PCLK_HALF_NS;
+  endtask
+
+  task automatic apply_racing(input logic [31:0] enable, input logic [1:0] shift, input int offset);
     write_register(ADDRESS_GROUP_ENABLE, enable);
     write_register(ADDRESS_OUTPUT_SHIFT, {30'b0, shift});
     hold_source_starts();
     fork
+      write_register(ADDRESS_CONTROL, 32'h1);
       begin
-        write_register(ADDRESS_CONTROL, 32'h1);
+        realtime transfer;
+        realtime release_time;
+        wait_apply_write(transfer);
         model[0].set_config(enable, shift);
-      end
-      begin
-        repeat (release_cycles)
-          @(posedge clk);
+        release_time = transfer + offset * period_ns;
+        if (release_time < $realtime)
+          fail($sformatf("bench: a release %0d cycles from the transfer comes before the write", offset));
+        else
+          #(release_time - $realtime);
         hold_symbol_start = 0;
       end
     join
     wait_not_busy();
     model[1].set_config(enable, shift);
+  endtask
+
+  // One racing apply on a symbol of the given length, drained and followed by an unraced apply
+  // of every group, after which the models are joined again
+  task automatic race(input logic [31:0] enable, input logic [1:0] shift, input int offset, input int subcarriers,
+                      output outcome_t outcome);
+    hold_source_starts();
+    queue_symbol(subcarriers, STYLE_WAVES);
+    expect_outcome();
+    apply_racing(enable, shift, offset);
+    drain("racing apply");
+    outcome = outcome_seen();
+    race_outcomes[outcome]++;
+    $display("%0.3f ns: symbol let go %0d cycles from the transfer took the %s configuration", $realtime,
+             offset, outcome_text(outcome));
+    apply_config(ALL_GROUPS, 2'd1);
+    join_models();
+  endtask
+
+  // The first release, counted from the transfer, whose symbol takes the new configuration,
+  // found by halving between the earliest release, which the old configuration must win, and
+  // one far into the exchange, which the new must win
+  localparam int RACE_SPAN = 64;
+
+  task automatic find_take(input logic [31:0] enable, input int subcarriers, output int take);
+    outcome_t outcome;
+    int       old_offset;
+    int       middle;
+    old_offset = first_release();
+    take = old_offset + RACE_SPAN;
+    race(enable, 2'd1, old_offset, subcarriers, outcome);
+    if (outcome == OUTCOME_NEW)
+      fail($sformatf("a symbol let go %0d cycles from the transfer, as the write began, took the new configuration",
+                     old_offset));
+    race(enable, 2'd2, take, subcarriers, outcome);
+    if (outcome != OUTCOME_NEW)
+      fail($sformatf("a symbol let go %0d cycles after the transfer took the %s configuration", take,
+                     outcome_text(outcome)));
+    while (take - old_offset > 1) begin
+      middle = (old_offset + take) / 2;
+      race(enable, 2'(middle), middle, subcarriers, outcome);
+      if (outcome == OUTCOME_NEW)
+        take = middle;
+      else
+        old_offset = middle;
+    end
+    $display("%s: a symbol let go %0d cycles from the transfer is the first to take the new configuration",
+             test_name, take);
+  endtask
+
+  function automatic void check_race_outcomes(string what);
+    $display("%s: %s took the old configuration %0d times, the new %0d times, either %0d times", test_name,
+             what, race_outcomes[OUTCOME_OLD], race_outcomes[OUTCOME_NEW], race_outcomes[OUTCOME_NONE]);
+    if (race_outcomes[OUTCOME_OLD] == 0)
+      fail($sformatf("%s: none took the old configuration", what));
+    if (race_outcomes[OUTCOME_NEW] == 0)
+      fail($sformatf("%s: none took the new configuration", what));
+    race_outcomes = '{0, 0, 0};
+  endfunction
+
+  // An unraced apply whose STATUS is read back to back from the transfer on. Returns the last
+  // pclk edge after the transfer at which BUSY was read as set.
+  task automatic measure_exchange(input logic [31:0] enable, input logic [1:0] shift, output int open_edges);
+    logic [31:0] value;
+    logic        slverr;
+    realtime     transfer;
+    write_register(ADDRESS_GROUP_ENABLE, enable);
+    write_register(ADDRESS_OUTPUT_SHIFT, {30'b0, shift});
+    hold_source_starts();
+    write_register(ADDRESS_CONTROL, 32'h1);
+    transfer = pclk_edge_time;
+    open_edges = 0;
+    for (int read = 0; read < 40; read++) begin
+      apb_access_now(0, ADDRESS_STATUS, '0, value, slverr);
+      if (value[STATUS_BUSY] !== 1'b1)
+        break;
+      open_edges = int'((pclk_edge_time - transfer) / (2.0 * PCLK_HALF_NS));
+    end
+    if (value[STATUS_BUSY] !== 1'b0)
+      fail("STATUS.BUSY stays set");
+    if (open_edges == 0)
+      fail("STATUS.BUSY clear in the first read after an apply");
+    $display("%s: STATUS.BUSY read as set up to pclk edge %0d after the transfer", test_name, open_edges);
+    set_models(enable, shift);
+    hold_symbol_start = 0;
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -1109,6 +1255,8 @@ module orpiment_gob_tb;
     $display("FIGURE workload_start_ns %0.1f", start);
     $display("FIGURE workload_end_ns %0.1f", stop);
     $display("FIGURE subcarriers_per_us %0.2f", rate);
+    $display("workload: first index beat %0d cycles and first beam beat %0d cycles after the first input beat",
+             first_index_cycle - first_input_cycle, first_beam_cycle - first_input_cycle);
     if (rate < 66.0)
       fail($sformatf("workload rate %0.2f subcarriers per us is below 66.0", rate));
   endtask
@@ -1173,6 +1321,9 @@ module orpiment_gob_tb;
     logic [31:0] value;
     logic        slverr;
     int          base;
+    int          kept;
+    realtime     taken_time;
+    realtime     reset_time;
 
     // core reset in mid-traffic, then a beat and an APB access in the first cycle out of it
     apply_config(ALL_GROUPS, 2'd1);
@@ -1203,6 +1354,8 @@ module orpiment_gob_tb;
     wait (m_beam_tvalid === 1'b1);
     repeat (5)
       @(posedge clk);
+    if (m_beam_tvalid !== 1'b1)
+      fail("bench: no beam beat waiting at the core reset");
     core_reset(10, 1);
     wait_source_idle("rest of the cut symbol");
     repeat (400)
@@ -1315,12 +1468,17 @@ module orpiment_gob_tb;
     register_reset_release();
     clear_status("event sent during a register-block reset");
 
-    // and a register-block reset at each step of a status exchange never stops later events
+    // and a register-block reset at each step of a status exchange never stops later events.
+    // The event reaches STATUS when the reset comes before the exchange does, and is lost with
+    // the rest of STATUS when the reset comes after it.
+    kept = 0;
     for (int step = 0; step < 8; step++) begin
       queue_subcarrier(make_subcarrier(STYLE_WAVES), 0, -1, 1);
       wait_source_idle("beat outside a symbol before a register-block reset");
+      taken_time = $realtime;
       #(4.0 * step);
       register_reset_assert();
+      reset_time = pclk_edge_time;
       repeat (2)
         @(posedge pclk);
       register_reset_release();
@@ -1330,16 +1488,32 @@ module orpiment_gob_tb;
       if ((value & STICKY_MASK & ~32'h1000) != 0)
         fail($sformatf("STATUS %h after a register-block reset during a status exchange", value));
       expected_sticky = value & STICKY_MASK;
+      kept += value[12];
+      $display("%0.3f ns: register-block reset %0.1f ns after the beat, its event %s", $realtime,
+               reset_time - taken_time, value[12] ? "kept" : "lost");
       clear_status("register-block reset during a status exchange");
       queue_subcarrier(make_subcarrier(STYLE_WAVES), 0, -1, 1);
       wait_source_idle("beat outside a symbol after a register-block reset");
       clear_status("event after a register-block reset during a status exchange");
     end
+    $display("%s: events kept over a register-block reset %0d times, lost %0d times", test_name, kept, 8 - kept);
+    if (kept == 0)
+      fail("no event was kept over a register-block reset");
+    if (kept == 8)
+      fail("no event was lost with a register-block reset");
   endtask
 
   task automatic run_config();
     logic [31:0] value;
     logic        slverr;
+    int          take;
+    int          later[3] = '{-1, 1, 20};
+    outcome_t    outcome;
+    realtime     transfer;
+    int          edges;
+    realtime     reset_time;
+    int          open_edges;
+    int          busy_resets;
     use_two_models();
 
     // register map
@@ -1378,25 +1552,27 @@ module orpiment_gob_tb;
     hold_symbol_start = 0;
     drain("apply refused while busy");
 
-    // a symbol start let go at several points of the exchange
-    for (int step = 0; step < 6; step++) begin
-      hold_source_starts();
-      queue_symbol(80, STYLE_WAVES);
-      apply_racing(step % 2 ? 32'h0000_0001 : 32'h0000_0002, 2'(step), 14 + 6 * step);
-      drain("racing apply");
-      apply_config(ALL_GROUPS, 2'd1);
-      join_models();
-    end
-    drain("racing applies");
+    // a symbol start let go at points of the exchange found by halving towards the first release
+    // that takes the apply, then just before and after that release and late in the exchange
+    find_take(32'h0000_0002, 80, take);
+    foreach (later[i])
+      race(i % 2 ? 32'h0000_0002 : 32'h0000_0001, 2'(i), take + later[i], 80, outcome);
+    check_race_outcomes("symbols let go during an apply");
 
-    // register-block reset at each step of the exchange
+    // register-block reset at each step of the exchange and after it. The apply is taken or lost
+    // (model 0 or model 1), and BUSY must clear either way.
+    measure_exchange(ALL_GROUPS, 2'd0, open_edges);
+    busy_resets = 0;
     for (int step = 0; step < 10; step++) begin
       write_register(ADDRESS_GROUP_ENABLE, step % 2 ? 32'h0000_0002 : 32'h0000_0001);
       write_register(ADDRESS_OUTPUT_SHIFT, 2'(step + 1));
       write_register(ADDRESS_CONTROL, 32'h1);
+      transfer = pclk_edge_time;
       model[0].set_config(step % 2 ? 32'h0000_0002 : 32'h0000_0001, 2'(step + 1));
+      expect_outcome();
       #(0.7 + 6.5 * step);
       register_reset_assert();
+      edges = int'((pclk_edge_time - transfer) / (2.0 * PCLK_HALF_NS));
       repeat (2)
         @(posedge pclk);
       register_reset_release();
@@ -1404,10 +1580,23 @@ module orpiment_gob_tb;
       wait_not_busy();
       queue_symbol(60, STYLE_WAVES);
       drain("register-block reset during an apply");
+      outcome = outcome_seen();
+      race_outcomes[outcome]++;
+      if (edges <= open_edges)
+        busy_resets++;
+      $display("%0.3f ns: register-block reset at pclk edge %0d after the transfer, apply %s", $realtime, edges,
+               outcome == OUTCOME_NEW ? "taken" : outcome == OUTCOME_OLD ? "lost" : "not told apart");
       apply_config(ALL_GROUPS, 2'd0);
       join_models();
     end
     drain("register-block resets during applies");
+    $display("%s: %0d of 10 register-block resets came while BUSY was set, applies taken %0d times, lost %0d times",
+             test_name, busy_resets, race_outcomes[OUTCOME_NEW], race_outcomes[OUTCOME_OLD]);
+    if (busy_resets == 0)
+      fail("no register-block reset came while BUSY was set");
+    if (race_outcomes[OUTCOME_NONE] != 0)
+      fail("a register-block reset left an apply that the outputs could not tell taken or lost");
+    race_outcomes = '{0, 0, 0};
 
     // an apply left open over a core reset is taken as a new request once the core is out of it
     core_reset_assert();
@@ -1424,16 +1613,23 @@ module orpiment_gob_tb;
     queue_symbol(100, STYLE_WAVES);
     drain("apply over a core reset");
 
-    // a core reset at each step of an apply, which is then taken after the reset or lost, and
-    // never leaves BUSY set
-    for (int step = 0; step < 8; step++) begin
+    // a core reset at each step of an apply and after it, which is then taken after the reset
+    // or lost, and never leaves BUSY set. The fork starts just after a pclk edge, so the
+    // transfer comes 29 ns after it at any clk period.
+    for (int step = 0; step < 10; step++) begin
       write_register(ADDRESS_GROUP_ENABLE, step % 2 ? 32'h0000_0006 : 32'h0000_0009);
       write_register(ADDRESS_OUTPUT_SHIFT, 2'(step));
+      expect_outcome();
       fork
         write_register(ADDRESS_CONTROL, 32'h1);
+        wait_apply_write(transfer);
         begin
           #(5.0 + 7.0 * step);
-          core_reset(3);
+          core_reset_assert();
+          reset_time = $realtime;
+          repeat (3)
+            @(posedge clk);
+          core_reset_release();
         end
       join
       wait_not_busy();
@@ -1441,10 +1637,23 @@ module orpiment_gob_tb;
       clear_status("core reset during an apply");
       queue_symbol(60, STYLE_WAVES);
       drain("core reset during an apply");
+      outcome = outcome_seen();
+      race_outcomes[outcome]++;
+      $display("%0.3f ns: core reset pin at %0.1f ns from the transfer, apply %s", $realtime, reset_time - transfer,
+               outcome == OUTCOME_NEW ? "taken" : outcome == OUTCOME_OLD ? "lost" : "not told apart");
       apply_config(ALL_GROUPS, 2'd0);
       join_models();
     end
     drain("core resets during applies");
+    $display("%s: applies with a core reset taken %0d times, lost %0d times", test_name,
+             race_outcomes[OUTCOME_NEW], race_outcomes[OUTCOME_OLD]);
+    if (race_outcomes[OUTCOME_NEW] == 0)
+      fail("no apply with a core reset was taken");
+    if (race_outcomes[OUTCOME_OLD] == 0)
+      fail("no apply with a core reset was lost");
+    if (race_outcomes[OUTCOME_NONE] != 0)
+      fail("a core reset left an apply that the outputs could not tell taken or lost");
+    race_outcomes = '{0, 0, 0};
 
     // a register-block reset after a core reset must not apply the old holding register
     apply_config(32'h0000_0003, 2'd1);

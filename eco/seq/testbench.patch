@@ -57,7 +57,7 @@ diff -ruN a/tb/orpiment_gob_tb.sv b/tb/orpiment_gob_tb.sv
          model[h].beam_data = model[keep].beam_data;
          model[h].beam_last = model[keep].beam_last;
          model_live[h] = 1;
-@@ -501,6 +509,22 @@
+@@ -504,6 +512,22 @@
    int           bit21_groups = 0;
    bit           rank0_cases_expected = 0;
  
@@ -80,7 +80,7 @@ diff -ruN a/tb/orpiment_gob_tb.sv b/tb/orpiment_gob_tb.sv
    function automatic void clear_stream_state();
      index_groups = 0;
      beam_groups = 0;
-@@ -509,6 +533,11 @@
+@@ -512,6 +536,11 @@
      index_accept_cycles.delete();
      index_stalled = 0;
      beam_stalled = 0;
@@ -92,7 +92,7 @@ diff -ruN a/tb/orpiment_gob_tb.sv b/tb/orpiment_gob_tb.sv
      index_unexpected_reported = 0;
      beam_unexpected_reported = 0;
      order_reported = 0;
-@@ -523,11 +552,15 @@
+@@ -526,11 +555,15 @@
        input_subcarriers++;
        last_subcarrier_time = $realtime;
      end
@@ -109,7 +109,7 @@ diff -ruN a/tb/orpiment_gob_tb.sv b/tb/orpiment_gob_tb.sv
      if (data[101])
        text = {text, " empty"};
      text = {text, $sformatf(" power %0d", data[123:102])};
-@@ -575,6 +608,7 @@
+@@ -578,6 +611,7 @@
        rule_out(match);
        count_rank0_power(data, matched_note);
      end
@@ -117,7 +117,7 @@ diff -ruN a/tb/orpiment_gob_tb.sv b/tb/orpiment_gob_tb.sv
      index_beats++;
      if (data[101] !== 1'b1) begin
        index_groups++;
-@@ -596,6 +630,49 @@
+@@ -599,6 +633,49 @@
        bit21_groups++;
    endfunction
  
@@ -167,7 +167,7 @@ diff -ruN a/tb/orpiment_gob_tb.sv b/tb/orpiment_gob_tb.sv
    function automatic void take_beam(logic [127:0] data, logic last);
      bit           match[2];
      bit           any;
-@@ -644,6 +721,8 @@
+@@ -647,6 +724,8 @@
          model_live[h] = 0;
          $display("%0.3f ns: outputs follow model %0d, model %0d ruled out", $realtime, 1 - h, h);
          survivors[1 - h]++;
@@ -176,7 +176,7 @@ diff -ruN a/tb/orpiment_gob_tb.sv b/tb/orpiment_gob_tb.sv
        end
    endfunction
  
-@@ -685,8 +764,11 @@
+@@ -688,8 +767,11 @@
      if (index_stalled) begin
        if (m_index_tvalid !== 1'b1)
          fail("m_index_tvalid fell without a handshake");
@@ -189,7 +189,7 @@ diff -ruN a/tb/orpiment_gob_tb.sv b/tb/orpiment_gob_tb.sv
      end
      if (beam_stalled) begin
        if (m_beam_tvalid !== 1'b1)
-@@ -742,6 +824,7 @@
+@@ -751,6 +833,7 @@
      end
  
      index_stalled = m_index_tvalid && !m_index_tready;
@@ -197,7 +197,7 @@ diff -ruN a/tb/orpiment_gob_tb.sv b/tb/orpiment_gob_tb.sv
      index_held_data = m_index_tdata;
      index_held_last = m_index_tlast;
      beam_stalled = m_beam_tvalid && !m_beam_tready;
-@@ -749,8 +832,10 @@
+@@ -758,8 +841,10 @@
      beam_held_last = m_beam_tlast;
  
      // The reset reaches the logic at this edge, after the transfers above.
@@ -209,7 +209,7 @@ diff -ruN a/tb/orpiment_gob_tb.sv b/tb/orpiment_gob_tb.sv
    endfunction
  
    always @(posedge clk) begin
-@@ -1114,9 +1199,33 @@
+@@ -1260,9 +1345,33 @@
               test_name, rank0_ties, short_groups, GROUP_SIZE, empty_beats, bit21_groups);
      if (rank0_cases_expected)
        check_rank0_cases();
@@ -243,14 +243,16 @@ diff -ruN a/tb/orpiment_gob_tb.sv b/tb/orpiment_gob_tb.sv
    function automatic void check_rank0_cases();
      if (rank0_ties == 0)
        fail("no group with a tie at rank 0 and a nonzero power");
-@@ -1694,6 +1803,79 @@
+@@ -1903,6 +2012,79 @@
      queue_groups('{STYLE_STRONG, STYLE_MIXED}, 40);
    endtask
  
 +  // Sequence numbers: a wrap with empty beats among full ones, a beat held for hundreds of
 +  // cycles, and core resets in mid-stream and with a beat waiting.
 +  task automatic run_sequence();
-+    int base;
++    int       base;
++    int       take;
++    outcome_t outcome;
 +    sequence_cases_expected = 1;
 +    use_two_models();
 +
@@ -306,24 +308,22 @@ diff -ruN a/tb/orpiment_gob_tb.sv b/tb/orpiment_gob_tb.sv
 +    // Racing applies of group 1 alone against all groups (finding S2). A symbol of two groups
 +    // gives one index beat under the first configuration and two under the second, so the two
 +    // models' counts part whenever the new configuration wins, and the join carries the count
-+    // over. Each even step lets the symbol go long after the apply, which the new
-+    // configuration wins; the odd steps let it go at each cycle around the apply's transfer
-+    // to the core, and an outcome there that goes to the old configuration is decided by the
-+    // carried count.
-+    for (int step = 0; step < 24; step++) begin
-+      hold_source_starts();
-+      queue_symbol(GROUP_SIZE + 32, STYLE_WAVES);
-+      apply_racing(32'h0000_0002, 2'(step), step % 2 ? 20 + step / 2 : 60);
-+      drain("racing apply");
-+      apply_config(ALL_GROUPS, 2'd1);
-+      join_models();
++    // over. The search for the first release that takes the apply gives outcomes both ways.
++    // Then each cycle from three before that release to three after it is tried, each after a
++    // release late in the exchange, which the new configuration wins, so an outcome there that
++    // goes to the old configuration is decided by the carried count.
++    find_take(32'h0000_0002, GROUP_SIZE + 32, take);
++    for (int offset = take - 3; offset <= take + 3; offset++) begin
++      race(32'h0000_0002, 2'(offset), take + 20, GROUP_SIZE + 32, outcome);
++      race(32'h0000_0002, 2'(offset + 1), offset, GROUP_SIZE + 32, outcome);
 +    end
++    check_race_outcomes("symbols let go during an apply");
 +  endtask
 +
    initial begin : main
      start_up();
      $display("run %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
-@@ -1707,6 +1889,7 @@
+@@ -1916,6 +2098,7 @@
        "malformed":  run_malformed();
        "short":      run_short();
        "rank_power": run_rank_power();
