@@ -196,10 +196,12 @@ check-lanes8-case: $(LANES8_SOURCES)
 	@echo "PASS check-lanes8-case: the workload run fails at LANES = 8, as it must"
 
 # Bad inputs of the release 1.1 testbench
-# Each case patches its own copy of the ECO tree and runs one bench run,
-# which must fail with the bench's own message for that fault. The same
-# runs go first on an unpatched copy and must pass there, or a failing case
-# would prove nothing. The tree's build/ link is left out of every copy.
+# Each case patches its own copy of the ECO tree and runs one bench run at
+# each period of BENCH_CASE_PERIODS, which must fail with the bench's own
+# message for that fault. The same runs go first on an unpatched copy and
+# must pass there, or a failing case would prove nothing. The tree's build/
+# link is left out of every copy.
+BENCH_CASE_PERIODS ?= 0.941 0.800
 ECO_BENCH_TREE ?= build/eco/tree
 ECO_BENCH_DIR := build/checks/eco_bench_cases
 ECO_BENCH_TIMEOUT := 120
@@ -243,25 +245,30 @@ eco_bench_sim = ( cd $(1) && arguments=$$(python3 -c 'import json; design = json
 define bench_cases
 	@test -f $($(2)_TREE)/design.json \
 		|| { echo "FAIL $(1): $($(2)_TREE) is missing, $(3)"; exit 1; }
+	@test -n "$(BENCH_CASE_PERIODS)" || { echo "FAIL $(1): no period in BENCH_CASE_PERIODS"; exit 1; }
 	@rm -rf $($(2)_DIR) && mkdir -p $($(2)_DIR)
 	@rsync -a --exclude=/build $($(2)_TREE)/ $($(2)_DIR)/unpatched/
 	@failed=0; \
-	for run in $($(2)_RUNS); do \
-		plusargs=$$(echo $$run | tr , ' '); \
-		log=$($(2)_DIR)/unpatched_$$(echo $$run | tr -d '+=' | tr , _).log; \
-		if $(call eco_bench_sim,$($(2)_DIR)/unpatched,$$plusargs,$$log) && grep -q '^BENCH PASS' $$log; then \
-			echo "PASS $$plusargs on the unpatched tree"; \
-		else \
-			echo "FAIL $$plusargs on the unpatched tree, see $$log"; failed=1; \
-		fi; \
+	for period in $(BENCH_CASE_PERIODS); do \
+		for run in $($(2)_RUNS); do \
+			plusargs="$$(echo $$run | tr , ' ') +period_ns=$$period"; \
+			log=$($(2)_DIR)/unpatched_$$(echo $$run | tr -d '+=' | tr , _)_$$period.log; \
+			if $(call eco_bench_sim,$($(2)_DIR)/unpatched,$$plusargs,$$log) && grep -q '^BENCH PASS' $$log; then \
+				echo "PASS $$plusargs on the unpatched tree"; \
+			else \
+				echo "FAIL $$plusargs on the unpatched tree, see $$log"; failed=1; \
+			fi; \
+		done; \
 	done; \
 	test $$failed -eq 0 || { echo "FAIL $(1): the chosen runs must pass without a case"; exit 1; }
 	@bench_case() { \
-		name=$$1; plusargs=$$(echo $$2 | tr , ' '); shift 2; \
-		copy=$($(2)_DIR)/$$name; log=$($(2)_DIR)/$$name.log; \
-		rsync -a --exclude=/build $($(2)_TREE)/ $$copy/; \
-		patch -s -p1 --forward --batch -d $$copy < tests/cases/$$name.patch > $($(2)_DIR)/$$name.patch.log 2>&1 \
-			|| { echo "FAIL $$name: the patch does not apply, see $($(2)_DIR)/$$name.patch.log"; return 1; }; \
+		name=$$1; period=$$3; plusargs="$$(echo $$2 | tr , ' ') +period_ns=$$period"; shift 3; \
+		copy=$($(2)_DIR)/$$name; log=$($(2)_DIR)/$${name}_$$period.log; \
+		if [ ! -d $$copy ]; then \
+			rsync -a --exclude=/build $($(2)_TREE)/ $$copy/; \
+			patch -s -p1 --forward --batch -d $$copy < tests/cases/$$name.patch > $($(2)_DIR)/$$name.patch.log 2>&1 \
+				|| { echo "FAIL $$name: the patch does not apply, see $($(2)_DIR)/$$name.patch.log"; return 1; }; \
+		fi; \
 		$(call eco_bench_sim,$$copy,$$plusargs,$$log); status=$$?; \
 		if [ $$status -eq 124 ]; then echo "FAIL $$name: $$plusargs timed out after $(ECO_BENCH_TIMEOUT) s"; return 1; fi; \
 		if [ $$status -eq 0 ] || grep -q '^BENCH PASS' $$log; then echo "FAIL $$name: $$plusargs passed with the case applied"; return 1; fi; \
@@ -273,9 +280,11 @@ define bench_cases
 		grep -m 1 -E "$$1" $$log | cut -c 1-160; \
 	}; \
 	failed=0; \
-	$(foreach case,$($(2)_CASES),bench_case $(case) $($(2)_RUN_$(case)) $($(2)_EXPECT_$(case)) || failed=$$((failed + 1));) \
-	test $$failed -eq 0 || { echo "FAIL $(1): $$failed of $(words $($(2)_CASES)) cases"; exit 1; }
-	@echo "PASS $(1): every case fails its run with the expected error"
+	for period in $(BENCH_CASE_PERIODS); do \
+		$(foreach case,$($(2)_CASES),bench_case $(case) $($(2)_RUN_$(case)) $$period $($(2)_EXPECT_$(case)) || failed=$$((failed + 1));) \
+	done; \
+	test $$failed -eq 0 || { echo "FAIL $(1): $$failed of $$(( $(words $($(2)_CASES)) * $(words $(BENCH_CASE_PERIODS)) )) case runs"; exit 1; }
+	@echo "PASS $(1): every case fails its run with the expected error at $(BENCH_CASE_PERIODS) ns"
 endef
 
 .PHONY: check-eco-bench-cases
@@ -328,3 +337,75 @@ SEQ_BENCH_RUNS = $(sort $(foreach case,$(SEQ_BENCH_CASES),$(SEQ_BENCH_RUN_$(case
 .PHONY: check-seq-bench-cases
 check-seq-bench-cases:
 	$(call bench_cases,check-seq-bench-cases,SEQ_BENCH,the tree of release 2.2 must be made first (make seq-tree))
+
+# Release 2.2's testbench at every period
+# Every run of release 2.2's design.json on its RTL at each period of
+# PERIODS, several at a time. The workload run's rate is printed for each
+# period (16 cycles a subcarrier gives 66.4, 78.1 and 89.3).
+PERIOD_TREE ?= $(SEQ_BENCH_TREE)
+PERIOD_DIR := build/checks/periods
+PERIODS ?= 0.941 0.800 0.700
+PERIOD_JOBS ?= 4
+
+.PHONY: check-periods
+check-periods:
+	@test -f $(PERIOD_TREE)/design.json \
+		|| { echo "FAIL check-periods: $(PERIOD_TREE) is missing, the tree of release 2.2 must be made first (make seq-tree)"; exit 1; }
+	@test -n "$(PERIODS)" || { echo "FAIL check-periods: no period in PERIODS"; exit 1; }
+	@rm -rf $(PERIOD_DIR) && mkdir -p $(PERIOD_DIR)
+	@rsync -a --exclude=/build $(PERIOD_TREE)/ $(PERIOD_DIR)/tree/
+	@runs=$$(cd $(PERIOD_DIR)/tree && python3 -c 'import json; print(" ".join(arguments.replace(" ", ",") for arguments in json.load(open("design.json"))["bench"]["plusargs"]))'); \
+	test -n "$$runs" || { echo "FAIL check-periods: no runs in design.json"; exit 1; }; \
+	for period in $(PERIODS); do \
+		for run in $$runs; do \
+			echo "$$run,+period_ns=$$period"; \
+		done; \
+	done > $(PERIOD_DIR)/runs.txt
+	@period_run() { \
+		plusargs=$$(echo $$1 | tr , ' '); \
+		log=$(PERIOD_DIR)/$$(echo $$1 | tr -d '+=' | tr , _).log; \
+		if $(call eco_bench_sim,$(PERIOD_DIR)/tree,$$plusargs,$$log) && grep -q '^BENCH PASS' $$log; then \
+			echo "PASS $$plusargs"; \
+		else \
+			echo "FAIL $$plusargs, see $$log"; \
+		fi; \
+	}; \
+	xargs -P $(PERIOD_JOBS) -I RUN bash -c "$$(declare -f period_run); period_run RUN" < $(PERIOD_DIR)/runs.txt | sort -k 2 > $(PERIOD_DIR)/verdicts.txt; \
+	cat $(PERIOD_DIR)/verdicts.txt; \
+	test $$(grep -c '^PASS ' $(PERIOD_DIR)/verdicts.txt) -eq $$(wc -l < $(PERIOD_DIR)/runs.txt) \
+		|| { echo "FAIL check-periods: $$(grep -vc '^PASS ' $(PERIOD_DIR)/verdicts.txt) of $$(wc -l < $(PERIOD_DIR)/runs.txt) runs"; exit 1; }
+	@for period in $(PERIODS); do \
+		rate=$$(sed -n 's/^FIGURE subcarriers_per_us //p' $(PERIOD_DIR)/testworkload_period_ns$$period.log); \
+		test -n "$$rate" || { echo "FAIL check-periods: no workload rate at $$period ns"; exit 1; }; \
+		echo "workload at $$period ns: $$rate subcarriers per us"; \
+	done
+	@echo "PASS check-periods: $$(wc -l < $(PERIOD_DIR)/runs.txt) runs at $(PERIODS) ns"
+
+# Release 2.2 with two more cycles of latency
+# A register slice on the IQ input and one on each output stream, reset
+# with the core, keep the function and add a cycle each way. Every run must
+# pass at 0.941 and 0.800 ns on the patched tree, whose first index and beam
+# beats of the workload run must come exactly two cycles later than on the
+# unpatched tree.
+LATENCY_CASE_DIR := build/checks/latency_case
+LATENCY_CASE_PATCH := tests/cases/latency_two_cycles.patch
+
+.PHONY: check-latency-case
+check-latency-case:
+	@test -f $(SEQ_BENCH_TREE)/design.json \
+		|| { echo "FAIL check-latency-case: $(SEQ_BENCH_TREE) is missing, the tree of release 2.2 must be made first (make seq-tree)"; exit 1; }
+	@rm -rf $(LATENCY_CASE_DIR) && mkdir -p $(LATENCY_CASE_DIR)
+	@rsync -a --exclude=/build $(SEQ_BENCH_TREE)/ $(LATENCY_CASE_DIR)/tree/
+	@patch -s -p1 --forward --batch -d $(LATENCY_CASE_DIR)/tree < $(LATENCY_CASE_PATCH) > $(LATENCY_CASE_DIR)/patch.log 2>&1 \
+		|| { echo "FAIL check-latency-case: $(LATENCY_CASE_PATCH) does not apply, see $(LATENCY_CASE_DIR)/patch.log"; exit 1; }
+	@$(MAKE) --no-print-directory check-periods PERIOD_TREE=$(LATENCY_CASE_DIR)/tree PERIOD_DIR=$(LATENCY_CASE_DIR)/periods PERIODS="0.941 0.800"
+	@$(call eco_bench_sim,$(SEQ_BENCH_TREE),+test=workload,$(LATENCY_CASE_DIR)/unpatched_workload.log) \
+		|| { echo "FAIL check-latency-case: the workload run fails on the unpatched tree, see $(LATENCY_CASE_DIR)/unpatched_workload.log"; exit 1; }
+	@first() { sed -n 's/^workload: first index beat \([0-9]*\) cycles and first beam beat \([0-9]*\) cycles after the first input beat$$/\1 \2/p' $$1; }; \
+	before=$$(first $(LATENCY_CASE_DIR)/unpatched_workload.log); \
+	after=$$(first $(LATENCY_CASE_DIR)/periods/testworkload_period_ns0.941.log); \
+	test -n "$$before" -a -n "$$after" || { echo "FAIL check-latency-case: no latency line in the workload logs"; exit 1; }; \
+	set -- $$before $$after; \
+	echo "first index beat $$1 cycles, then $$3; first beam beat $$2 cycles, then $$4"; \
+	test $$(($$3 - $$1)) -eq 2 -a $$(($$4 - $$2)) -eq 2 || { echo "FAIL check-latency-case: the case does not add two cycles"; exit 1; }
+	@echo "PASS check-latency-case: every run passes with two more cycles of latency"
