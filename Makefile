@@ -145,7 +145,7 @@ final: $(FLOW_DIR)/final.def
 gds: $(FLOW_DIR)/final.gds
 picture-final: $(FLOW_DIR)/final.png
 
-# The README's picture, committed with the figures of the run that drew it
+# The release notes' picture of release 1.0, committed with the figures of the run that drew it
 doc-picture: $(FLOW_DIR)/final.def
 	FLOW_PICTURE=final FLOW_PICTURE_RESOLUTION=0.45 FLOW_PICTURE_OUTPUT=doc/layout.png $(call picture_command,flow/picture.tcl)
 
@@ -157,8 +157,10 @@ doc-units-picture: $(FLOW_DIR)/placed.def
 # Sign-off reads the synthesized netlist, the final DEF and the GDS, holds
 # the committed views to those that make views builds, and runs for about
 # 30 minutes for each release. Its reports are in build/signoff. The
-# released layouts must also equal the release notes' checksums, and
+# released layouts must also equal the release checksums, and
 # release 2.2's masks may differ from release 2.1's on metal layers alone.
+# Release 2.2's testbench must pass at every period and with two more
+# cycles of latency in the core.
 # RECORD=1 renews the five releases' rows of runs/signoff.csv.
 signoff: $(FLOW_DIR)/final.gds $(ECO_FLOW)/final.gds
 	$(MAKE) compact-gds
@@ -178,6 +180,7 @@ signoff: $(FLOW_DIR)/final.gds $(ECO_FLOW)/final.gds
 	signoff run signoff/orpiment_gob_seq.toml $(if $(RECORD),--record)
 	$(MAKE) seq-own-checks
 	$(MAKE) check-spare-patch-cases check-spare-timing-cases check-seq-masks-case
+	$(MAKE) check-periods check-latency-case
 
 # The project's own checks of the targets that sign-off does not measure,
 # on the final netlist
@@ -422,7 +425,7 @@ compact-own-checks: compact-tree
 	$(COMPACT_MAKE) check-view-timing check-view-lef
 	$(COMPACT_MAKE) check-floorplan
 
-# The README's picture of the derivative, drawn from its final DEF as it
+# The release notes' picture of the derivative, drawn from its final DEF as it
 # stands
 .PHONY: doc-compact-picture
 doc-compact-picture:
@@ -532,7 +535,7 @@ check-spares-used-case:
 		|| { echo "FAIL check-spares-used-case: $$added, listed and free, was not named"; exit 1; }
 	@echo "PASS check-spares-used-case: the check fails on a used spare left off the list and on a free one put on it, as it must"
 
-# The README's picture of the spare cells, drawn from release 2.1's final
+# The release notes' picture of the spare cells, drawn from release 2.1's final
 # DEF as it stands. The DEF is never rebuilt for the picture.
 SPARES_PICTURE_DIR := build/picture_spares
 
@@ -961,9 +964,9 @@ doc-seq-picture:
 		| tee $(SEQ_MASKS_DIR)/seq_picture.log
 
 # Release checksums
-# The sums of every release's files are committed in the release notes.
+# The sums of every release's files are committed in the release checksums document.
 # make signoff compares the rebuilt releases with them.
-RELEASE_NOTES := doc/release_checksums.rst
+RELEASE_CHECKSUMS := doc/release_checksums.rst
 RELEASE_FOLDERS := 1.0=$(FLOW_DIR) 1.1=$(ECO_FLOW) 2.0=$(COMPACT_FLOW) 2.1=$(SPARES_FLOW) 2.2=$(SEQ_FLOW)
 # Releases whose sums are committed
 CHECKSUM_RELEASES ?= 1.0 1.1 2.0 2.1 2.2
@@ -971,17 +974,17 @@ checksum_folders = $(filter $(addsuffix =%,$(CHECKSUM_RELEASES)),$(RELEASE_FOLDE
 
 .PHONY: release-checksums check-release-checksums check-release-checksums-case
 release-checksums:
-	python3 scripts/release_checksums.py --notes $(RELEASE_NOTES) --write $(RELEASE_FOLDERS)
+	python3 scripts/release_checksums.py --notes $(RELEASE_CHECKSUMS) --write $(RELEASE_FOLDERS)
 
 check-release-checksums:
-	python3 scripts/release_checksums.py --notes $(RELEASE_NOTES) $(checksum_folders)
+	python3 scripts/release_checksums.py --notes $(RELEASE_CHECKSUMS) $(checksum_folders)
 
 # The comparison must fail on notes whose first sum was changed.
 CHECKSUM_CASE_DIR := build/checksum_case
 
 check-release-checksums-case:
 	@mkdir -p $(CHECKSUM_CASE_DIR)
-	sed '0,/``[0-9a-f]/s/``[0-9a-f]/``x/' $(RELEASE_NOTES) > $(CHECKSUM_CASE_DIR)/changed.rst
+	sed '0,/``[0-9a-f]/s/``[0-9a-f]/``x/' $(RELEASE_CHECKSUMS) > $(CHECKSUM_CASE_DIR)/changed.rst
 	@if python3 scripts/release_checksums.py --notes $(CHECKSUM_CASE_DIR)/changed.rst $(firstword $(RELEASE_FOLDERS)) \
 			> $(CHECKSUM_CASE_DIR)/check.log 2>&1; then \
 		echo "FAIL check-release-checksums-case: the changed notes passed"; exit 1; \
