@@ -15,7 +15,7 @@ if {$stage ne "placed"} {
     lappend options -display_option {Nets/Power false} -display_option {Nets/Ground false}
 }
 
-# The README's picture is drawn coarser, to keep the committed file small.
+# The pictures of whole layouts are drawn coarser, to keep the committed file small.
 set resolution [expr {[info exists ::env(FLOW_PICTURE_RESOLUTION)] ? $::env(FLOW_PICTURE_RESOLUTION) : 0.25}]
 set output [expr {[info exists ::env(FLOW_PICTURE_OUTPUT)] ? $::env(FLOW_PICTURE_OUTPUT) : "$build_dir/$stage.png"}]
 save_image -resolution $resolution {*}$options $output

@@ -27,9 +27,10 @@ netlist, including both view checks. Their bad inputs still fail: the timing che
 whose ``s_iq_tvalid`` setup arc was cut by 10 ps (the model then reads 9.9 ps better than the
 block), and the abstract check on a moved pin and on an obstructed reserved track.
 
-What stays open in the release is listed in the README's status: three surviving mutants, proved
-equivalent by our own check but counted by the sign-off command, an RTL match that rests on random
-cycles for 829 of 34,790 compare points, DRC on the windows that the command draws, macro figures
-that rest on typical-only abstract views, 10.5 ps of hold and 23.5% of SLVT against their limits,
-timing models that read up to 21 ps worse than the block on a few ports, LANES = 8 not signed
-off, and the locked cell limit of twice the statement of work's estimate (``signoff/pending``).
+What stays open in the release is listed in the release notes, section Release 1.0: three surviving
+mutants, proved equivalent by our own check but counted by the sign-off command, an RTL match that
+rests on random cycles for 829 of 34,790 compare points, DRC on the windows that the command draws,
+macro figures that rest on typical-only abstract views, 10.5 ps of hold and 23.5% of SLVT against
+their limits, timing models that read up to 21 ps worse than the block on a few ports, LANES = 8
+not signed off, and the locked cell limit of twice the statement of work's estimate
+(``signoff/pending``).

@@ -467,6 +467,27 @@ One row for each run that decided something. Timing is in ps: setup at SS in fun
      - 0
      - 56,424 cells, 8,894 um2, 73.6%
      - Sequence number in metal
+   * - release 2.2's testbench at 0.941, 0.800 and 0.700 ns (make check-periods), as it was
+     - 4c62513
+     - RTL simulation, 34 of 36 runs (sequence fails at 0.800 and 0.700 ns)
+     -
+     -
+     -
+     -
+     -
+     -
+     - Testbench at any period
+   * - testbench placed from the transfer: every period, two more cycles of latency, bad patches
+       at two periods, sign-off groups of the five configurations
+     - d566081
+     - RTL simulation, 36 of 36 and 24 of 24 runs
+     -
+     -
+     -
+     -
+     -
+     -
+     - Testbench at any period
 
 Until the record Flow timing against sign-off, and the ECO stage, the router's own timer read
 setup about 50 ps worse than sign-off on the routed layouts, and hold within about 1 ps. Since
