@@ -46,7 +46,9 @@ exchange print what they hit and fail when they hit nothing. On commit d566081:
      - pass, with the coverage and mutant figures of releases 1.0 to 2.2 unchanged
 
 The same check on the testbench of commit 4c62513 failed the sequence run at 0.800 and 0.700 ns
-(run record Testbench at any period).
+(run record Testbench at any period). ``make signoff`` in a clean clone of d566081 rebuilt the five
+layouts equal to the release checksums and gave SIGNOFF PASS for all five configurations on the new
+testbench.
 
 
 Release 2.2, sequence number in metal

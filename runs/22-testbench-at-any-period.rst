@@ -142,6 +142,23 @@ so no new survivor needed a test. The bench figures equal the recorded rows of
 ``runs/signoff.csv``, and the twelve runs of release 2.2 take 7.6 s in the sign-off command's
 simulator.
 
+``make signoff`` then ran in the same clone (2 hours 57 minutes). It rebuilt the five layouts,
+which equalled the release checksums of 1.0 to 2.2 (20 files), and every configuration gave
+SIGNOFF PASS with the new testbench, its netlist simulations included:
+
+.. code-block:: text
+
+   SIGNOFF PASS orpiment_gob: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS orpiment_gob_eco: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS orpiment_gob_compact: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS orpiment_gob_spares: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS orpiment_gob_seq: 31 passed; not applicable: antenna, levels, faults
+   PASS check-periods: 36 runs at 0.941 0.800 0.700 ns
+   PASS check-latency-case: every run passes with two more cycles of latency
+
+Its record check compared every figure with ``runs/signoff.csv`` and passed, every own check and
+the cases of each step passed, and ``--record`` was not given.
+
 What was not checked
 --------------------
 
@@ -154,5 +171,5 @@ What was not checked
 - The latency case is one construction with all of its input latency in one slice. A start held
   in the core's input for longer than the write's setup lead (about 19 ns) would make the earliest
   release take the new configuration, and the run would then fail with its own message.
-- The netlist simulations of sign-off run at 0.941 ns only, and ``make check-lanes8`` was not run
-  again.
+- The netlist simulations of sign-off run at 0.941 ns only, ``make check-lanes8`` was not run
+  again, and no ``--release`` run was made, since no layout or figure changed.

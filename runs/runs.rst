@@ -488,6 +488,16 @@ One row for each run that decided something. Timing is in ps: setup at SS in fun
      -
      -
      - Testbench at any period
+   * - testbench placed from the transfer, make signoff from a clean clone, five releases
+     - d566081
+     - sign-off, own checks, release checksums
+     - +58.5
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 56,424 cells, 8,894 um2, 73.6%
+     - Testbench at any period
 
 Until the record Flow timing against sign-off, and the ECO stage, the router's own timer read
 setup about 50 ps worse than sign-off on the routed layouts, and hold within about 1 ps. Since

@@ -71,8 +71,10 @@ placed from the `pclk` edge that completes the APPLY write, and each run fails w
 nothing to exercise. Every run of release 2.2's testbench passes on RTL at 0.941, 0.800 and
 0.700 ns and with two more cycles of core latency, every bad patch still fails at 0.941 and
 0.800 ns, and the sign-off groups lock, design, bench, coverage and mutants pass for all five
-configurations. CI (`.ci/run`, 19 steps) passed on a clean clone of d566081 in 24 minutes. No RTL
-or layout changed, so the releases and their sign-off stand as listed.
+configurations. CI (`.ci/run`, 19 steps) passed on a clean clone of d566081 in 24 minutes, and
+`make signoff` in that clone rebuilt the five layouts equal to their checksums and gave SIGNOFF PASS
+for all five configurations on the new testbench, netlist simulations included. No RTL or layout
+changed, so the releases stand as listed.
 
 `--release` is `signoff run <configuration> --release` on that build. `make signoff` signs off all
 five releases again, and its last run (a92cdd3) found each equal to its checksums in
