@@ -205,7 +205,7 @@ The two are asynchronous. ``pclk`` must not run slower than 50 MHz (see the docu
 interface, section Port timing).
 
 Each clock has one tree of BUFx12f buffers, which starts at its clock pin. The tree is balanced
-after the eight macro clock pins are hung on it, so that the macros and the register leaves are
+after the twelve macro clock pins are hung on it, so that the macros and the register leaves are
 clocked close to their clock's mean at SS (see the document Orpiment-GOB specification, section
 Clock tree). The table gives the insertion delay from each pin to the block's registers and macro
 clock pins, without derates, and the mean arrival at the registers with the 5% derates, which is
@@ -288,11 +288,13 @@ Resets
 ======
 
 ``rst_n`` resets the core and ``presetn`` the register block. Each goes through its own
-synchronizer, asserts at the second rising edge of its clock after the pin falls and releases at
-the fourth after the pin rises. The clock must run while a reset asserts and releases. At power-up
-``presetn`` must be held low for at least two ``pclk`` periods, and software applies the
-configuration after every core reset. The two resets may come in any order. The document
-Orpiment-GOB interface, section Resets, gives what each reset does alone.
+synchronizer, asserts at the second rising edge of its clock after the pin falls and releases at the
+fourth after the pin rises. The clock must run while a reset asserts and releases. At power-up
+``presetn`` must be held low for at least two ``pclk`` periods and ``rst_n`` for at least three, so
+that the register block's reset has cleared the apply request before the core leaves its own reset.
+Apart from this, the two resets may come in any order. Software applies the configuration after
+every core reset. The document Orpiment-GOB interface, section Resets, gives what each reset does
+alone.
 
 In shift mode ``test_mode`` bypasses both synchronizers, and the tester holds the reset pins still
 while it shifts.

@@ -229,14 +229,15 @@ With every group enabled, the source always valid and both sinks always ready, t
 one subcarrier every 16 cycles in steady state at LANES = 16. The testbench's workload run must
 measure at least 66.0 subcarriers per microsecond in functional mode.
 
-``s_iq_tready`` comes from a register and never depends on ``s_iq_tvalid`` in the same cycle. It
-is 0 in the cycle after every accepted beat that is the eighth beat of a subcarrier or carries
-``s_iq_tuser`` or ``s_iq_tlast``. A subcarrier therefore takes at least nine cycles, and a
-disabled group is taken at that rate when nothing else holds the input. ``s_iq_tready`` is also
-0 while the block cannot yet take the next subcarrier, for example while a stalled beam sink lets
-the ring fill, while pass 1 waits for a free accumulator slot, or while too many finished groups
-wait for the output streams. After a ``s_iq_tuser`` beat inside a symbol it stays 0 until the
-open group has been closed.
+``s_iq_tready`` comes from a register and never depends on ``s_iq_tvalid`` in the same cycle. It is
+0 in the cycle after every accepted beat that is the eighth beat of a subcarrier or carries
+``s_iq_tuser`` or ``s_iq_tlast``. A subcarrier therefore takes at least nine cycles, and a disabled
+group is taken at that rate when nothing else holds the input. Beats outside a symbol are not
+counted in subcarriers, so they are taken one per cycle unless they carry ``s_iq_tuser`` or
+``s_iq_tlast``. ``s_iq_tready`` is also 0 while the block cannot yet take the next subcarrier, for
+example while a stalled beam sink lets the ring fill, while pass 1 waits for a free accumulator
+slot, or while too many finished groups wait for the output streams. After a ``s_iq_tuser`` beat
+inside a symbol it stays 0 until the open group has been closed.
 
 
 Index stream
@@ -396,7 +397,9 @@ Registers
 ---------
 
 APB transfers take no wait states and never wait on the core. ``apb_pready`` is 1 at all times
-except while the synchronized register-block reset is asserted.
+except while the synchronized register-block reset is asserted. ``apb_prdata`` and
+``apb_pslverr`` are decoded combinationally from the APB inputs in the access phase, as APB3
+allows, so a read returns the register's value in its access cycle.
 
 .. list-table::
    :header-rows: 1
@@ -444,19 +447,24 @@ Configuration reaches the core by a four-phase handshake. APPLY sets the request
 domain. The core copies the holding register into its own pending copy a few cycles after it sees
 the request, and raises its acknowledge. The ``pclk`` side drops the request when it sees the
 acknowledge, and the core drops the acknowledge when it sees the request low. STATUS.BUSY is 1
-while the request or the synchronized acknowledge is 1, which is a few ``pclk`` cycles after an
-APPLY. Software polls BUSY before the next APPLY.
+while the request or the synchronized acknowledge is 1. With the core out of reset, BUSY reads 0
+again within eight ``pclk`` periods of the APPLY. Software polls BUSY before the next APPLY.
 
 The core uses its pending copy from the next symbol start, which is the next accepted beat with
-``s_iq_tuser`` = 1. Every group of that symbol uses it, and a symbol never mixes two
-configurations.
+``s_iq_tuser`` = 1. A ``s_iq_tuser`` beat inside a symbol starts its symbol, and takes the
+configuration, only once the open group has been closed. Every group of that symbol uses it, and
+a symbol never mixes two configurations.
 
 Status events
 -------------
 
 The core collects its error events, and a flag that it has been reset, and sends them to the
-``pclk`` side by a second four-phase handshake, which ORs them into STATUS bits 8 to 12. With
-``pclk`` at 100 MHz an event reaches STATUS within about 160 ns. CORE_RESET is set once after every
+``pclk`` side by a second four-phase handshake, which ORs them into STATUS bits 8 to 12. An event
+is raised in the cycle after its beat is accepted, except that the EARLY_TLAST of a
+``s_iq_tuser`` beat with ``s_iq_tlast`` inside a symbol is raised once the open group has been
+closed. While the register block is out of reset, an event reaches STATUS within 10 ``pclk``
+periods plus 80 ``clk`` cycles after it is raised, and CORE_RESET within the same time after the
+core reset is released (175.3 ns with ``pclk`` at 100 MHz). CORE_RESET is set once after every
 core reset, power-up included, and is never lost to a status update that the reset cut short.
 
 
@@ -467,10 +475,12 @@ Resets
 synchronizer and reaches the logic at a rising edge of its own clock. The reset asserts at the
 second edge after the pin falls and releases at the fourth edge after the pin rises, and
 transfers at the two edges after the pin falls complete as usual. A pulse of any width gives at
-least two cycles of reset. The clock must run while the reset asserts and releases, and at
-power-up ``presetn`` must be held low for at least two ``pclk`` periods. No port accepts a
-transfer while the logic behind it is in reset, and every output changes only at a rising edge
-of its own clock, resets included.
+least two cycles of reset. The clock must run while the reset asserts and releases, and
+``clk`` may stop while ``rst_n`` is held low in between. At power-up ``presetn`` must be held low
+for at least two ``pclk`` periods and ``rst_n`` for at least three, so that the register block's
+reset has cleared the apply request before the core leaves its own reset. No port accepts a
+transfer while the logic behind it is in reset, and every output except ``apb_prdata`` and
+``apb_pslverr`` changes only at a rising edge of its own clock, resets included.
 
 .. list-table::
    :header-rows: 1
@@ -510,7 +520,8 @@ one. Neither handshake can lock, whichever reset comes at whichever step.
 In the first cycle after the core reset is released, ``s_iq_tready`` is 1 and a beat with
 ``s_iq_tuser`` = 1 is accepted as the start of a symbol. In the first ``pclk`` cycle after the
 register-block reset is released, ``apb_pready`` is 1 and a transfer completes against the reset
-values.
+values, except that BUSY reads 1 while the acknowledge of an apply that the reset cut is still
+high.
 
 
 Shared resources
@@ -539,7 +550,8 @@ resources inside the core.
        synchronized reset is released, against the reset values.
    * - Symbol starting while an apply is in flight
      - The order is free. The symbol uses either the old or the new configuration, the same for
-       all of its groups, and the next symbol uses the new one.
+       all of its groups. Later symbols never return to the old configuration, and every symbol
+       that starts after STATUS.BUSY has read 0 uses the new one.
    * - Core reset while an apply is open
      - The order is free. The apply takes effect after the reset, or it is lost and the core's
        copy stays at nothing enabled. BUSY clears in both cases, and STATUS.CORE_RESET is set.

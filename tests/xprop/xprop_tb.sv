@@ -126,8 +126,9 @@ module xprop_tb;
   end
 
   // Resets
-  // presetn is held for three pclk periods, because the holding register
-  // has no reset and needs two edges to settle.
+  // Both pins keep the power-up limits. rst_n stays low for more than three
+  // pclk periods, so that the register block's reset has cleared the apply
+  // request before the core leaves its own reset.
   initial begin
     #2.0;
     rst_n = 0;
