@@ -409,3 +409,55 @@ check-latency-case:
 	echo "first index beat $$1 cycles, then $$3; first beam beat $$2 cycles, then $$4"; \
 	test $$(($$3 - $$1)) -eq 2 -a $$(($$4 - $$2)) -eq 2 || { echo "FAIL check-latency-case: the case does not add two cycles"; exit 1; }
 	@echo "PASS check-latency-case: every run passes with two more cycles of latency"
+
+# Power-up with short resets
+# Both pins low from power-up, every register of the block from a random
+# start state, no apply, then one symbol. Cases are name:rst_n:presetn with
+# the release times in ns (pclk at 20 ns, first edge at 5 ns). The cases
+# that keep the power-up limit (rst_n low for three pclk periods) must give
+# the one empty index beat on every seed, and the short core reset must
+# copy a random configuration on some seed, or the probe shows nothing.
+POWER_UP_DIR := build/checks/power_up
+POWER_UP_SEEDS ?= 100
+POWER_UP_JOBS ?= 3
+POWER_UP_SHORT := short:2.5:50 together:40:40
+POWER_UP_LIMIT := limit:60.2:40.2 limit_late:60.2:50 long:80:50
+
+.PHONY: probe-power-up
+probe-power-up: $(XPROP_SOURCES)
+	@rm -rf $(POWER_UP_DIR) && mkdir -p $(POWER_UP_DIR)
+	@for case in $(POWER_UP_SHORT) $(POWER_UP_LIMIT); do \
+		for seed in $$(seq 1 $(POWER_UP_SEEDS)); do echo "$$case:$$seed"; done; \
+	done > $(POWER_UP_DIR)/runs.txt
+	@power_up_run() { \
+		IFS=: read name rst presetn seed <<< "$$1"; \
+		log=$(POWER_UP_DIR)/$${name}_$$seed.log; \
+		$(SIM) $(XPROP_SOURCES) tests/cases/power_up_resets.sv --top power_up_resets \
+			--two-state=random:$$seed --two-state-module orpiment_gob +rst=$$rst +presetn=$$presetn > $$log 2>&1 \
+			|| { echo "$$name $$seed FAILED"; return; }; \
+		verdict=$$(sed -n 's/^POWER-UP \([A-Z]*\):.*/\1/p' $$log); \
+		echo "$$name $$seed $${verdict:-NONE}"; \
+	}; \
+	xargs -P $(POWER_UP_JOBS) -I RUN bash -c "$$(declare -f power_up_run); power_up_run RUN" < $(POWER_UP_DIR)/runs.txt > $(POWER_UP_DIR)/verdicts.txt
+	@status=0; \
+	for case in $(POWER_UP_SHORT) $(POWER_UP_LIMIT); do \
+		IFS=: read name rst presetn <<< "$$case"; \
+		empty=$$(grep -c "^$$name [0-9]* EMPTY$$" $(POWER_UP_DIR)/verdicts.txt); \
+		configured=$$(grep -c "^$$name [0-9]* CONFIGURED$$" $(POWER_UP_DIR)/verdicts.txt); \
+		echo "$$name: rst_n released at $$rst ns, presetn at $$presetn ns: $$empty empty, $$configured configured"; \
+	done; \
+	if grep -vqE ' (EMPTY|CONFIGURED)$$' $(POWER_UP_DIR)/verdicts.txt; then \
+		echo "FAIL probe-power-up: runs without a verdict:"; grep -vE ' (EMPTY|CONFIGURED)$$' $(POWER_UP_DIR)/verdicts.txt; status=1; \
+	fi; \
+	test $$(wc -l < $(POWER_UP_DIR)/verdicts.txt) -eq $$(wc -l < $(POWER_UP_DIR)/runs.txt) \
+		|| { echo "FAIL probe-power-up: $$(wc -l < $(POWER_UP_DIR)/verdicts.txt) verdicts for $$(wc -l < $(POWER_UP_DIR)/runs.txt) runs"; status=1; }; \
+	for case in $(POWER_UP_LIMIT); do \
+		name=$${case%%:*}; \
+		if grep -q "^$$name [0-9]* CONFIGURED$$" $(POWER_UP_DIR)/verdicts.txt; then \
+			echo "FAIL probe-power-up: case $$name keeps the limit and still took a configuration"; status=1; \
+		fi; \
+	done; \
+	name=$$(echo $(POWER_UP_SHORT) | cut -d: -f1); \
+	grep -q "^$$name [0-9]* CONFIGURED$$" $(POWER_UP_DIR)/verdicts.txt \
+		|| { echo "FAIL probe-power-up: the short core reset never took a configuration"; status=1; }; \
+	test $$status -eq 0 && echo "PASS probe-power-up: $(POWER_UP_SEEDS) seeds a case"
