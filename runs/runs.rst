@@ -498,6 +498,17 @@ One row for each run that decided something. Timing is in ps: setup at SS in fun
      - 0
      - 56,424 cells, 8,894 um2, 73.6%
      - Testbench at any period
+   * - power-up with short resets, random start state, five cases of 100 seeds
+     - ea5e7a4
+     - RTL simulation, 471 of 500 runs sent the empty beat, and the 29 others had a core reset
+       shorter than three pclk periods
+     -
+     -
+     -
+     -
+     -
+     -
+     - Power-up resets
 
 Until the record Flow timing against sign-off, and the ECO stage, the router's own timer read
 setup about 50 ps worse than sign-off on the routed layouts, and hold within about 1 ps. Since

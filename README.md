@@ -76,6 +76,14 @@ configurations. CI (`.ci/run`, 19 steps) passed on a clean clone of d566081 in 2
 for all five configurations on the new testbench, netlist simulations included. No RTL or layout
 changed, so the releases stand as listed.
 
+At power-up `rst_n` must be held low for at least three `pclk` periods, and `presetn` for two,
+since commit a2a6149, because a shorter core reset can take the apply request before the register
+block has cleared it and start on a random configuration (record Power-up resets, `make
+probe-power-up` at ea5e7a4: 29 of 200 power-ups with a shorter core reset took one, none of 300
+within the limit). The same commit states that `apb_prdata` and `apb_pslverr` are combinational in
+the access phase, and closes several rules the interface document left open. Only documents
+changed, so every release stands as signed off.
+
 `--release` is `signoff run <configuration> --release` on that build. `make signoff` signs off all
 five releases again, and its last run (a92cdd3) found each equal to its checksums in
 `doc/release_checksums.rst`. `doc/integration.rst` is written for the team that places the block.
@@ -114,6 +122,7 @@ release notes.
 | `make views`, `copy-views`, `check-view-timing`, `check-view-lef` | the hand-off views under `build/flow/views/`, the copy of the LEF and Liberty into `views/`, the Liberty models' port timing against the routed block at SS and FF, and the LEF's pins and free tracks against the DEF |
 | `make check-power`, `check-gating`, `check-vt`, `check-scan-shift`, `check-xprop` | power ratios at TT, gated-flop share, SLVT share, utilization and the clock at the port registers, a shift through all 16 scan chains, and a four-state run with no unknown control output after reset (`SCAN_NETLIST` and `XPROP_NETLIST` pick a netlist) |
 | `make check-periods`, `check-latency-case` | every run of release 2.2's testbench at 0.941, 0.800 and 0.700 ns with the workload's rate at each, and at 0.941 and 0.800 ns with a register slice on the IQ input and on both output streams |
+| `make probe-power-up` | the power-up case from a random start state over 100 seeds in each of five release times of the resets (not in CI) |
 | `make check-lanes8`, `check-equivalent-mutants` | every top-level testbench run but the workload at LANES = 8, and the proofs that the three mutants the mutation check leaves alive change no output |
 | `make check-*-case` | each of the project's own checks on its bad input, where it must fail |
 | `make release-checksums`, `check-release-checksums` | the SHA-256 of each release's synthesized netlist, final DEF, final netlist and GDS into `doc/release_checksums.rst`, and the comparison of a rebuild with them |
@@ -128,6 +137,7 @@ its inputs changes.
 Each item is given in full in the release notes, in the section of the release named.
 
 - No register-block reset during an apply loses it, because the core sees the request long before the reset acts. The count of outcomes decided by a joined beat count overstates them, and a core input latency above about 19 ns would stop the racing search (record Testbench at any period).
+- The power-up case runs one phase of `pclk` against `clk`, and the limit at other phases rests on reading the RTL. The bounds on BUSY and on status events in the interface document were read in the RTL and not simulated (record Power-up resets).
 - The bad patch in which a core reset leaves the number alone is caught only because the count before each reset is not 15 (2.2).
 - The timing step of a metal-only change read the reset path 7 ps better than routing on the first layout and asks for no setup margin, so sign-off judges setup. Its scan-input buffers follow the rehearsal's assumption that gated leaves are later than ungated ones, which is not so in 2.2 (2.2).
 - Release 2.2's `[frozen]` exception list (37 nets) is copied by hand from the ECO's run, its final database is read back from the DEF without the spares' dont_touch marks, and the patch step refuses constants because binding to spare tie nets is not written (2.2).
