@@ -547,7 +547,7 @@ resources inside the core.
        apply.
    * - APB transfer while the register-block reset is asserted
      - ``apb_pready`` stays 0, so the transfer waits and completes in the first cycle after the
-       synchronized reset is released, against the reset values.
+       synchronized reset is released, as section Resets gives for that cycle.
    * - Symbol starting while an apply is in flight
      - The order is free. The symbol uses either the old or the new configuration, the same for
        all of its groups. Later symbols never return to the old configuration, and every symbol
